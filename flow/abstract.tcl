@@ -1,0 +1,23 @@
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(LEVEL_DIR)/placed.odb
+set_thread_count $::env(FLOW_THREADS)
+
+# the timing view would count the port driver into every arc, so it is
+# written from a copy of the constraints without set_driving_cell
+set views $::env(LEVEL_DIR)/abstract
+set source [open $::env(SDC)]
+set copy [open $views/views.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+read_sdc $views/views.sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
+write_timing_model -library_name $::env(DESIGN) -cell_name $::env(DESIGN) $views/$::env(DESIGN).lib

@@ -1,0 +1,77 @@
+create_clock -name core_clk -period 1119.9 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# the divider outside the block lets axi_clk reach its pin up to 100 ps after core_clk
+create_clock -name axi_clk -period 2239.8 [get_ports axi_clk]
+set_clock_latency -source -min 0 [get_clocks axi_clk]
+set_clock_latency -source -max 100 [get_clocks axi_clk]
+set_clock_uncertainty -setup 70 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+
+# functional mode holds the test controls low
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ocv
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the flow-table macros have only a typical view
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_2048x39]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+# intake, south edge
+set_input_delay {*}$core_outside -max 450 [get_ports {in_valid* in_desc*}]
+set_input_delay {*}$core_outside -min 50 [get_ports {in_valid* in_desc*}]
+set_output_delay {*}$core_outside -max 450 [get_ports in_ready*]
+set_output_delay {*}$core_outside -min 0 [get_ports in_ready*]
+
+# dequeue, north edge
+set_input_delay {*}$core_outside -max 500 [get_ports deq_req_valid*]
+set_input_delay {*}$core_outside -min 50 [get_ports deq_req_valid*]
+set dequeue_outputs [get_ports {deq_req_ready* deq_ptr_valid* deq_ptr[*]}]
+set_output_delay {*}$core_outside -max 500 $dequeue_outputs
+set_output_delay {*}$core_outside -min 0 $dequeue_outputs
+
+# axi4-lite slave and its reset, west edge
+set axi_inputs [get_ports {axi_rst_n axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
+set_input_delay {*}$axi_outside -max 1000 $axi_inputs
+set_input_delay {*}$axi_outside -min 50 $axi_inputs
+set_output_delay {*}$axi_outside -max 1000 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# core reset and test, west edge
+set core_controls [get_ports {core_rst_n test_mode scan_en}]
+set_input_delay {*}$core_outside -max 560 $core_controls
+set_input_delay {*}$core_outside -min 50 $core_controls
+
+# scan chains 0 to 73 hold core_clk flops, 74 and 75 axi_clk flops
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 74} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max 560 $core_scan_inputs
+set_input_delay {*}$core_outside -min 50 $core_scan_inputs
+set_output_delay {*}$core_outside -max 560 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+set axi_scan_inputs [get_ports {scan_in[74] scan_in[75]}]
+set axi_scan_outputs [get_ports {scan_out[74] scan_out[75]}]
+set_input_delay {*}$axi_outside -max 560 $axi_scan_inputs
+set_input_delay {*}$axi_outside -min 50 $axi_scan_inputs
+set_output_delay {*}$axi_outside -max 560 $axi_scan_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_scan_outputs

@@ -1,0 +1,151 @@
+import fnmatch
+import os
+import re
+import tomllib
+
+from openroad import Design, Tech
+
+level_dir = os.environ["LEVEL_DIR"]
+with open(os.environ["SETTINGS"], "rb") as file:
+    settings = tomllib.load(file)
+
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{level_dir}/scan.odb")
+block = design.getBlock()
+unit = block.getDbUnitsPerMicron()
+
+# macro origins sit on the M4/M5 track pitch so that pins land on tracks
+track = 0.048
+
+
+def dbu(microns):
+    return int(round(microns * unit))
+
+
+def microns(value):
+    return value / unit
+
+
+def snap(microns, pitch=track):
+    return round(int(microns / pitch + 1e-6) * pitch, 3)
+
+
+def place_macro(inst, orient, x, y):
+    inst.setOrient(orient)
+    inst.setLocation(dbu(snap(x)), dbu(snap(y)))
+    inst.setPlacementStatus("FIRM")
+
+
+def pin_side(inst):
+    box = inst.getBBox()
+    for iterm in inst.getITerms():
+        if iterm.getSigType() == "SIGNAL":
+            pin = iterm.getBBox()
+            return "west" if pin.xMin() - box.xMin() < box.xMax() - pin.xMax() else "east"
+    raise SystemExit(f"{inst.getName()} has no signal pins")
+
+
+def macros_of(master):
+    found = [i for i in block.getInsts() if i.getMaster().getName() == master]
+    return sorted(found, key=lambda inst: inst.getName())
+
+
+def slice_of(inst):
+    return int(re.search(r"gen_port\W*(\d+)", inst.getName()).group(1))
+
+
+def ports(patterns):
+    names = []
+    for pattern in patterns:
+        for bterm in block.getBTerms():
+            name = bterm.getName()
+            if bterm.getSigType() == "SIGNAL" and fnmatch.fnmatchcase(name, pattern) and name not in names:
+                names.append(name)
+    return sorted(names, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+
+
+def port_bits(bus, width, port):
+    bits = [bterm.getName() for bterm in block.getBTerms() if bterm.getName().startswith(bus + "[")]
+    return sorted((name for name in bits if int(name[len(bus) + 1:-1]) // width == port),
+                  key=lambda name: int(name[len(bus) + 1:-1]))
+
+
+def constrain_pins(names, edge, low, high):
+    if not names:
+        raise SystemExit(f"no pins for the {edge} edge")
+    design.evalTclString(
+        f"set_io_pin_constraint -group -order -region {edge}:{low:.3f}-{high:.3f} -pin_names {{{' '.join(names)}}}")
+
+
+# outline and rows
+width, height = settings["die_um"]
+margin = settings["core_margin_um"]
+design.evalTclString(
+    f"initialize_floorplan -site {settings['site']} -die_area {{0 0 {width} {height}}}"
+    f" -core_area {{{margin} {margin} {width - margin} {height - margin}}}")
+design.evalTclString(f"source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl")
+
+core = block.getCoreArea()
+core_left, core_bottom = microns(core.xMin()), microns(core.yMin())
+core_right, core_top = microns(core.xMax()), microns(core.yMax())
+keepout = settings["pin_keepout_um"]
+halo = settings["macro_halo_um"]
+pins = settings["pins"]
+
+if settings["design"] == "pifo_partition":
+    # sublist macros face each other across the datapath, flush with the south core edge
+    west, east = macros_of(settings["sublist_macros"]["master"])
+    macro_width = microns(west.getMaster().getWidth())
+    macro_height = microns(west.getMaster().getHeight())
+    place_macro(west, "MY", core_left, core_bottom)
+    place_macro(east, "R0", core_right - macro_width, core_bottom)
+
+    datapath_left = microns(west.getBBox().xMax()) + keepout
+    datapath_right = microns(east.getBBox().xMin()) - keepout
+    constrain_pins(ports(pins["south"]), "bottom", datapath_left, datapath_right)
+    constrain_pins(ports(pins["north"]), "top", datapath_left, datapath_right)
+    constrain_pins(ports(pins["west"]), "left", core_bottom + macro_height + halo, core_top)
+
+elif settings["design"] == "pifo_top":
+    flow_tables = {slice_of(i): i for i in macros_of(settings["flow_table_macros"]["master"])}
+    partitions = {slice_of(i): i for i in macros_of(settings["partitions"]["master"])}
+    table_width = microns(flow_tables[0].getMaster().getWidth())
+    table_height = microns(flow_tables[0].getMaster().getHeight())
+    partition_width = microns(partitions[0].getMaster().getWidth())
+    partition_height = microns(partitions[0].getMaster().getHeight())
+
+    # control region on the west, then four slices at an even pitch
+    slices_left = core_left + settings["control_width_um"]
+    pitch = (core_right - slices_left) / len(flow_tables)
+    for port in sorted(flow_tables):
+        left = slices_left + port * pitch
+        right = left + pitch - settings["partition_channel_um"]
+        place_macro(flow_tables[port], "MY", left, core_bottom + (core_top - core_bottom - table_height) / 2)
+        place_macro(partitions[port], "R0", right - partition_width,
+                    core_top - settings["dequeue_strip_um"] - partition_height)
+
+        alu_left = microns(flow_tables[port].getBBox().xMax()) + keepout
+        alu_right = microns(partitions[port].getBBox().xMin())
+        intake = port_bits("in_valid", 1, port) + port_bits("in_ready", 1, port) + port_bits("in_desc", 48, port)
+        constrain_pins(intake, "bottom", alu_left, alu_right)
+
+        box = partitions[port].getBBox()
+        dequeue = (port_bits("deq_req_valid", 1, port) + port_bits("deq_req_ready", 1, port)
+                   + port_bits("deq_ptr_valid", 1, port) + port_bits("deq_ptr", 16, port))
+        constrain_pins(dequeue, "top", microns(box.xMin()), microns(box.xMax()))
+
+    constrain_pins(ports(pins["west"]), "left", core_bottom, core_top)
+
+else:
+    raise SystemExit(f"no floorplan for {settings['design']}")
+
+# rows end the pin keep-out away from each macro side; the memories stand with
+# their backs to the core edge or a channel, so only the pin side loses area
+design.evalTclString(
+    f"tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)"
+    f" -halo_width_x {keepout} -halo_width_y {halo}")
+layers = settings["pin_layers"]
+design.evalTclString(f"place_pins -hor_layers {layers[0]} -ver_layers {layers[1]}")
+
+design.writeDb(f"{level_dir}/floorplan.odb")

@@ -1,0 +1,218 @@
+FLOW_DIR := flow
+FLOW_OUT := build/flow
+FLOW_THREADS := 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(FLOW_THREADS)
+YOSYS := yosys -q
+
+export FLOW_DIR FLOW_THREADS PLATFORM_DIR
+
+FLOW_RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODES := func shift capture
+
+# libraries, SS for mapping and placement
+FLOW_LIB := $(FLOW_OUT)/lib
+VT_TAGS := L R
+LIB_GROUPS := AO_%VT_SS_nldm_211120 INVBUF_%VT_SS_nldm_220122 OA_%VT_SS_nldm_211120 SIMPLE_%VT_SS_nldm_211120
+SS_LIBERTY := $(foreach vt,$(VT_TAGS),\
+  $(foreach group,$(LIB_GROUPS),$(FLOW_LIB)/asap7sc7p5t_$(subst %,$(vt),$(group)).lib) \
+  $(FLOW_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+DFF_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ram_lef = $(PLATFORM_DIR)/lef/$(1).lef
+ram_lib = $(PLATFORM_DIR)/lib/NLDM/$(1).lib
+
+# no scan twin, or kept out of mapping and repair
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFFASRHQN* DHL* DLL*
+
+export DFF_LIBERTY DONT_USE
+export MAP_LIBERTY := $(SS_LIBERTY)
+export TIEHI := TIEHIx1_ASAP7_75t_L H
+export TIELO := TIELOx1_ASAP7_75t_L L
+export PORT_BUFFER := BUFx2_ASAP7_75t_L A Y
+export ABC_DRIVER := BUFx2_ASAP7_75t_L
+export ABC_LOAD := 3.898
+export CLOCK_PERIOD := 1120
+export TAP_CELL := TAPCELL_ASAP7_75t_L
+export PLACE_DENSITY := 0.60
+
+PARTITION_OUT := $(FLOW_OUT)/pifo_partition
+TOP_OUT := $(FLOW_OUT)/pifo_top
+ABSTRACT_LEF := $(PARTITION_OUT)/abstract/pifo_partition.lef
+ABSTRACT_LIB := $(PARTITION_OUT)/abstract/pifo_partition.lib
+
+pifo_partition_FLATTEN := 1
+pifo_partition_BLACKBOXES :=
+pifo_partition_MACRO_LEFS := $(call ram_lef,fakeram7_64x256)
+pifo_partition_RAM_LIBS := $(call ram_lib,fakeram7_64x256)
+pifo_partition_MACRO_LIBS := $(pifo_partition_RAM_LIBS)
+pifo_partition_SIGNAL_LAYERS := M2-M6
+pifo_partition_CLOCK_LAYERS := M4-M6
+pifo_partition_IMAGE_HEIGHT := 1200
+
+pifo_top_FLATTEN := 0
+pifo_top_BLACKBOXES := pifo_partition
+pifo_top_MACRO_LEFS := $(call ram_lef,fakeram7_2048x39) $(ABSTRACT_LEF)
+pifo_top_RAM_LIBS := $(call ram_lib,fakeram7_2048x39) $(call ram_lib,fakeram7_64x256)
+pifo_top_MACRO_LIBS := $(pifo_top_RAM_LIBS) $(ABSTRACT_LIB)
+pifo_top_SIGNAL_LAYERS := M2-M7
+pifo_top_CLOCK_LAYERS := M4-M7
+pifo_top_IMAGE_HEIGHT := 400
+
+# content checksum of the prerequisites and settings: the file changes only
+# when they do, so stages rerun on new content and not on new dates
+define checksum
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE synth-partition floorplan-partition place-partition abstract-partition \
+        synth-top floorplan-top place-top ci-flow flow-clean
+FORCE:
+
+$(FLOW_LIB)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# OpenSTA reads the condition on the clock gates' falling-only arc as disabling
+# the default arc, so a gate held open by test_mode would pass no rising edge and
+# leave its registers untimed in the test modes; the copy drops that condition
+$(FLOW_LIB)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	awk '!(previous ~ /combinational_fall;/ && /when : "\(ENA\) \+ \(!ENA \* SE\)";/) { print } { previous = $$0 }' $< > $@
+
+# stages of one level
+define level_rules
+$(1)_ENV = DESIGN=$(1) LEVEL_DIR=$(FLOW_OUT)/$(1) \
+  LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" \
+  LIBERTY="$(SS_LIBERTY) $($(1)_MACRO_LIBS)" \
+  SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
+  SETTINGS=$(FLOW_DIR)/$(1).toml
+
+$(FLOW_OUT)/$(1)/synth.hash: FORCE | $(SS_LIBERTY)
+	$$(call checksum,$(FLOW_RTL) $(FLOW_DIR)/synth.tcl $($(1)_RAM_LIBS),$($(1)_FLATTEN) $($(1)_BLACKBOXES) $(DONT_USE) $(SS_LIBERTY))
+
+$(FLOW_OUT)/$(1)/synth.v: $(FLOW_OUT)/$(1)/synth.hash
+	@echo "$(1): synthesis"
+	@DESIGN=$(1) LEVEL_DIR=$(FLOW_OUT)/$(1) FLATTEN=$($(1)_FLATTEN) BLACKBOXES="$($(1)_BLACKBOXES)" \
+	  RTL_FILES="$(FLOW_RTL)" MACRO_LIBERTY="$($(1)_RAM_LIBS)" \
+	  $(YOSYS) -l $(FLOW_OUT)/$(1)/synth.log -c $(FLOW_DIR)/synth.tcl
+	@grep -E "Number of cells|Chip area" $(FLOW_OUT)/$(1)/synth_stat.txt | tail -2
+
+$(FLOW_OUT)/$(1)/scan.hash: FORCE $(FLOW_OUT)/$(1)/synth.v
+	$$(call checksum,$(FLOW_OUT)/$(1)/synth.v $(FLOW_DIR)/scan.py $($(1)_MACRO_LEFS))
+
+$(FLOW_OUT)/$(1)/scan.odb: $(FLOW_OUT)/$(1)/scan.hash
+	@echo "$(1): scan"
+	@$$($(1)_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/scan.py > $(FLOW_OUT)/$(1)/scan.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1)/scan.log; exit 1; }
+	@tail -1 $(FLOW_OUT)/$(1)/scan.log
+
+$(FLOW_OUT)/$(1)/floorplan.hash: FORCE $(FLOW_OUT)/$(1)/scan.odb
+	$$(call checksum,$(FLOW_OUT)/$(1)/scan.odb $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/$(1).toml)
+
+$(FLOW_OUT)/$(1)/floorplan.odb: $(FLOW_OUT)/$(1)/floorplan.hash
+	@echo "$(1): floorplan"
+	@$$($(1)_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/floorplan.py > $(FLOW_OUT)/$(1)/floorplan.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1)/floorplan.log; exit 1; }
+
+$(FLOW_OUT)/$(1)/pdn.hash: FORCE $(FLOW_OUT)/$(1)/floorplan.odb
+	$$(call checksum,$(FLOW_OUT)/$(1)/floorplan.odb $(FLOW_DIR)/pdn_$(2).tcl)
+
+$(FLOW_OUT)/$(1)/pdn.odb: $(FLOW_OUT)/$(1)/pdn.hash
+	@echo "$(1): power grid"
+	@$$($(1)_ENV) $(OPENROAD) -log $(FLOW_OUT)/$(1)/pdn.log $(FLOW_DIR)/pdn_$(2).tcl
+
+# the flow repairs with test_mode and scan_en free, so that the scan enable
+# tree is buffered and shift paths are timed; the mode files hold them for reports
+$(FLOW_OUT)/$(1)/flow.sdc: $(FLOW_DIR)/constraints/$(1)_func.sdc
+	@mkdir -p $$(@D)
+	grep -v '^set_case_analysis' $$< > $$@
+
+$(FLOW_OUT)/$(1)/global_place.hash: FORCE $(FLOW_OUT)/$(1)/pdn.odb $(FLOW_OUT)/$(1)/flow.sdc
+	$$(call checksum,$(FLOW_OUT)/$(1)/pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_OUT)/$(1)/flow.sdc,$(PLACE_DENSITY))
+
+$(FLOW_OUT)/$(1)/global_place.odb: $(FLOW_OUT)/$(1)/global_place.hash
+	@echo "$(1): global placement"
+	@$$($(1)_ENV) SDC=$(FLOW_OUT)/$(1)/flow.sdc \
+	  $(OPENROAD) -log $(FLOW_OUT)/$(1)/global_place.log $(FLOW_DIR)/global_place.tcl
+
+$(FLOW_OUT)/$(1)/scan_chains.hash: FORCE $(FLOW_OUT)/$(1)/global_place.odb
+	$$(call checksum,$(FLOW_OUT)/$(1)/global_place.odb $(FLOW_DIR)/stitch.py $(FLOW_DIR)/$(1).toml)
+
+$(FLOW_OUT)/$(1)/scan_chains.odb: $(FLOW_OUT)/$(1)/scan_chains.hash
+	@echo "$(1): scan chains"
+	@$$($(1)_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/stitch.py > $(FLOW_OUT)/$(1)/stitch.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1)/stitch.log; exit 1; }
+
+$(FLOW_OUT)/$(1)/placed.hash: FORCE $(FLOW_OUT)/$(1)/scan_chains.odb
+	$$(call checksum,$(FLOW_OUT)/$(1)/scan_chains.odb $(FLOW_DIR)/place.tcl $(FLOW_OUT)/$(1)/flow.sdc)
+
+$(FLOW_OUT)/$(1)/placed.odb: $(FLOW_OUT)/$(1)/placed.hash
+	@echo "$(1): placement"
+	@$$($(1)_ENV) SDC=$(FLOW_OUT)/$(1)/flow.sdc \
+	  $(OPENROAD) -log $(FLOW_OUT)/$(1)/place.log $(FLOW_DIR)/place.tcl
+
+$(FLOW_OUT)/$(1)/timing_%.rpt: $(FLOW_OUT)/$(1)/placed.odb $(FLOW_DIR)/report.tcl $(FLOW_DIR)/constraints/$(1)_%.sdc
+	@$$($(1)_ENV) MODE=$$* SDC=$(FLOW_DIR)/constraints/$(1)_$$*.sdc \
+	  $(OPENROAD) $(FLOW_DIR)/report.tcl > $$@.tmp 2>&1
+	@mv $$@.tmp $$@
+	@grep '^summary' $$@
+
+$(FLOW_OUT)/$(1)/placed.png: $(FLOW_OUT)/$(1)/placed.odb $(FLOW_DIR)/image.tcl $(FLOW_DIR)/image.py
+	@echo "$(1): layout picture"
+	@$$($(1)_ENV) $(OPENROAD) -log $(FLOW_OUT)/$(1)/image.log $(FLOW_DIR)/image.tcl > /dev/null
+	@$$($(1)_ENV) klayout -zz -r $(FLOW_DIR)/image.py -rd layout=$(FLOW_OUT)/$(1)/placed.def -rd image=$$@ \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" -rd width=1600 -rd height=$($(1)_IMAGE_HEIGHT) >> $(FLOW_OUT)/$(1)/image.log 2>&1
+	@test -s $$@
+
+$(FLOW_OUT)/$(1)/floorplan_check.txt: $(FLOW_OUT)/$(1)/placed.odb $(FLOW_DIR)/check_floorplan.py $(FLOW_DIR)/$(1).toml
+	@$$($(1)_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/check_floorplan.py $(FLOW_OUT)/$(1)/placed.odb 2>&1 \
+	  | grep -v '^swig/python' > $$@.tmp; grep '^FAIL\|^floorplan' $$@.tmp; grep -q '^floorplan check: 0 failures' $$@.tmp
+	@mv $$@.tmp $$@
+
+$(1)_REPORTS := $(foreach mode,$(MODES),$(FLOW_OUT)/$(1)/timing_$(mode).rpt) \
+  $(FLOW_OUT)/$(1)/placed.png $(FLOW_OUT)/$(1)/floorplan_check.txt
+endef
+
+$(eval $(call level_rules,pifo_partition,partition))
+$(eval $(call level_rules,pifo_top,top))
+
+# partition abstract for the top, one corner per session
+$(PARTITION_OUT)/abstract.hash: FORCE $(PARTITION_OUT)/placed.odb
+	$(call checksum,$(PARTITION_OUT)/placed.odb $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/constraints/pifo_partition_func.sdc)
+
+$(ABSTRACT_LEF) $(ABSTRACT_LIB) &: $(PARTITION_OUT)/abstract.hash
+	@mkdir -p $(PARTITION_OUT)/abstract
+	@echo "pifo_partition: abstract"
+	@$(pifo_partition_ENV) SDC=$(FLOW_DIR)/constraints/pifo_partition_func.sdc \
+	  $(OPENROAD) -log $(PARTITION_OUT)/abstract.log $(FLOW_DIR)/abstract.tcl
+
+synth-partition: $(PARTITION_OUT)/synth.v
+floorplan-partition: $(PARTITION_OUT)/pdn.odb
+place-partition: $(PARTITION_OUT)/placed.odb $(pifo_partition_REPORTS)
+abstract-partition: $(ABSTRACT_LEF) $(ABSTRACT_LIB)
+
+$(TOP_OUT)/scan.hash: $(ABSTRACT_LEF) $(ABSTRACT_LIB)
+synth-top: $(TOP_OUT)/synth.v
+floorplan-top: $(TOP_OUT)/pdn.odb
+place-top: $(TOP_OUT)/placed.odb $(pifo_top_REPORTS)
+
+# partition through global placement, held to its constraints, macros and supplies
+ci-flow: $(PARTITION_OUT)/scan_chains.odb
+	@for mode in $(MODES); do \
+	  $(pifo_partition_ENV) MODE=$$mode CHECK_DB=$(PARTITION_OUT)/scan_chains.odb \
+	    SDC=$(FLOW_DIR)/constraints/pifo_partition_$$mode.sdc \
+	    $(OPENROAD) $(FLOW_DIR)/check_ci.tcl > $(PARTITION_OUT)/ci_$$mode.log 2>&1 \
+	    || { grep -E '^(FAIL|ci )' $(PARTITION_OUT)/ci_$$mode.log; tail -5 $(PARTITION_OUT)/ci_$$mode.log; exit 1; }; \
+	  grep '^ci ' $(PARTITION_OUT)/ci_$$mode.log; \
+	done
+	@$(pifo_partition_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/check_floorplan.py $(PARTITION_OUT)/scan_chains.odb \
+	  > $(PARTITION_OUT)/ci_floorplan.log 2>&1; status=$$?; grep -v '^swig/python' $(PARTITION_OUT)/ci_floorplan.log; exit $$status
+
+flow-clean:
+	rm -rf $(FLOW_OUT)/pifo_partition $(FLOW_OUT)/pifo_top
