@@ -5,6 +5,7 @@ LEVELS := pifo_partition pifo_top
 SIGNOFF := signoff
 
 include tb/tb.mk
+include tb/unit/unit.mk
 include flow/flow.mk
 
 .PHONY: help ci ci-signoff ci-early lock signoff

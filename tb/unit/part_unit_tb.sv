@@ -9,8 +9,9 @@ module part_unit_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic gate_enable = 1'b1;
+  logic gate_enable;
   logic part_clk;
+  logic part_rst_n;
   logic [1:0] slot_phase = 2'd0;
   logic ins_valid = 1'b0;
   logic [15:0] ins_rank = '0;
@@ -26,16 +27,25 @@ module part_unit_tb;
 
   always #(half_period) clk = ~clk;
 
-  ICGx1_ASAP7_75t_R u_root_gate (
-    .GCLK(part_clk),
-    .ENA(gate_enable),
-    .SE(1'b0),
-    .CLK(clk)
+  // the slice's own root gate, with the narrowest pending terms the slice produces
+  logic insert_pending;
+  logic dequeue_pending;
+
+  partition_gate u_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .part_busy(busy),
+    .insert_pending(insert_pending),
+    .dequeue_pending(dequeue_pending),
+    .part_clk(part_clk),
+    .part_rst_n(part_rst_n),
+    .gate_enable(gate_enable)
   );
 
   pifo_partition dut (
     .core_clk(part_clk),
-    .core_rst_n(rst_n),
+    .core_rst_n(part_rst_n),
     .test_mode(1'b0),
     .scan_en(1'b0),
     .scan_in(16'h0),
@@ -150,9 +160,52 @@ module part_unit_tb;
     end
   endtask
 
+  int observed [$];
+  int expected [$];
+  bit watch_idle = 1'b0;
+  int unsigned idle_cycles = 0;
+  int unsigned idle_enables = 0;
+  int unsigned idle_gated = 0;
+  int unsigned last_insert_cycle = 0;
+
+  // every position from 2 up owns one sram row, every other row is free
+  function automatic void check_rows();
+    logic [SRAM_ROWS-1:0] owned;
+    owned = '0;
+    for (int i = 2; i < SUBLISTS; i++) begin
+      if (dut.valid[i]) begin
+        if (owned[dut.row[i]] || dut.u_free_list.free_q[dut.row[i]]) begin
+          $display("BENCH FAIL cycle %0d: row %0d of position %0d is free or owned twice", cycle, dut.row[i], i);
+          errors++;
+        end
+        owned[dut.row[i]] = 1'b1;
+      end
+    end
+    if ($countones(owned) + $countones(dut.u_free_list.free_q) != SRAM_ROWS) begin
+      $display("BENCH FAIL cycle %0d: %0d rows owned and %0d free", cycle, $countones(owned),
+               $countones(dut.u_free_list.free_q));
+      errors++;
+    end
+  endfunction
+
   // drive and check at the falling edge, away from both clocks' rising edges
   always @(negedge clk) begin
     if (rst_n) begin
+      if (deq_ptr_valid && scenario != "") begin
+        observed.push_back(int'(deq_rank - pattern_base));
+      end
+      if (dut.ram_enable && !gate_enable) begin
+        $display("BENCH FAIL cycle %0d: sublist store enabled while the root gate is closed", cycle);
+        errors++;
+      end
+      if (watch_idle) begin
+        idle_cycles++;
+        if (dut.ram_enable) idle_enables++;
+        if (!gate_enable) idle_gated++;
+      end
+      if (cycle % 3 == 0) begin
+        check_rows();
+      end
       if (deq_ptr_valid !== expect_valid) begin
         $display("BENCH FAIL cycle %0d: deq_ptr_valid %b, expected %b", cycle, deq_ptr_valid, expect_valid);
         errors++;
@@ -169,6 +222,7 @@ module part_unit_tb;
     if (rst_n) begin
       slot_phase = 2'(cycle % 3);
       if (slot_phase == 2'd0 && plan_insert) begin
+        last_insert_cycle = cycle;
         ins_valid = 1'b1;
         ins_rank = plan_rank;
         ins_ptr = 16'(arrivals);
@@ -200,10 +254,11 @@ module part_unit_tb;
     end
   end
 
-  // root gate as the slice keeps it: open for reset, busy, and the cycle before and of each request
+  // the rank ALU holds its insert pending through the slot before ins_valid, the bench only its last cycle
+  assign insert_pending = ins_valid || (slot_phase == 2'd2 && plan_insert);
+  assign dequeue_pending = (slot_phase == 2'd0 && plan_dequeue) || deq_valid || deq_ptr_valid;
+
   always @(posedge clk) begin
-    gate_enable <= !rst_n || busy || ins_valid || deq_valid ||
-                   (slot_phase == 2'd2 && plan_insert) || (slot_phase == 2'd0 && plan_dequeue);
     if (!gate_enable) begin
       gated_cycles++;
     end
@@ -216,6 +271,10 @@ module part_unit_tb;
   int unsigned hit_head_split_alone = 0;
   int unsigned hit_next_split = 0;
   int unsigned hit_next_split_refill = 0;
+  int unsigned hit_next_split_second = 0;
+  int unsigned hit_head_split_lower = 0;
+  int unsigned hit_spill_next_full = 0;
+  int unsigned hit_collision_offset = 0;
   int unsigned hit_prefetch = 0;
   int unsigned hit_prefetch_offset = 0;
   int unsigned hit_collision_plain = 0;
@@ -242,6 +301,10 @@ module part_unit_tb;
       if (dut.insert_head && dut.full && !dut.valid[1]) hit_head_split_alone++;
       if (dut.upper_b) hit_next_split++;
       if (dut.insert_next && dut.full && dut.head_empty) hit_next_split_refill++;
+      if (dut.insert_next && dut.full && dut.head_empty && dut.valid[2]) hit_next_split_second++;
+      if (dut.spill_b && dut.place_lower) hit_head_split_lower++;
+      if (dut.spill_b && dut.count[1] == 5'd16) hit_spill_next_full++;
+      if (dut.collision && dut.offset_c) hit_collision_offset++;
       if (dut.prefetch) hit_prefetch++;
       if (dut.prefetch && dut.offset[2]) hit_prefetch_offset++;
       if (dut.collision && !dut.split_c) hit_collision_plain++;
@@ -368,18 +431,265 @@ module part_unit_tb;
     drain();
   endtask
 
+  // directed scenario bookkeeping
+  string scenario = "";
+  int unsigned hit_start = 0;
+
+  task automatic begin_scenario(input string name);
+    scenario = name;
+    pattern_base = virtual_time;
+    observed.delete();
+    expected.delete();
+  endtask
+
+  task automatic expect_range(input int first, input int last);
+    for (int v = first; v <= last; v++) begin
+      expected.push_back(v);
+    end
+  endtask
+
+  // drain, then hold the order against the typed list and check that every row came back
+  task automatic end_scenario();
+    drain();
+    if (observed != expected) begin
+      $display("BENCH FAIL %s: dequeued %p", scenario, observed);
+      $display("BENCH FAIL %s: expected %p", scenario, expected);
+      errors++;
+    end
+    if (dut.valid != '0 || !(&dut.u_free_list.free_q)) begin
+      $display("BENCH FAIL %s: positions %b and free rows %0d after the drain", scenario, dut.valid,
+               $countones(dut.u_free_list.free_q));
+      errors++;
+    end
+  endtask
+
+  task automatic expect_hit(input int unsigned start_count, input int unsigned end_count, input string what);
+    if (end_count == start_count) begin
+      $display("BENCH FAIL %s: never reached %s", scenario, what);
+      errors++;
+    end
+  endtask
+
+  // the head drains to its last entry while next is full, then one slot inserts into next and empties the head
+  task automatic next_split_refill(input bit lower);
+    begin_scenario(lower ? "next split while the head empties, lower half" : "next split while the head empties");
+    hit_start = hit_next_split_refill;
+    for (int i = 0; i <= 23; i++) script(2 * i, 1'b0);
+    repeat (7) script(-1, 1'b1);
+    script(lower ? 21 : 47, 1'b1);
+    run_script();
+    expect_hit(hit_start, hit_next_split_refill, "a next split in the slot that empties the head");
+    for (int i = 0; i <= 23; i++) begin
+      expected.push_back(2 * i);
+      if (2 * i + 1 == (lower ? 21 : 47)) expected.push_back(2 * i + 1);
+    end
+    end_scenario();
+  endtask
+
+  // as above with a position 2 row already in sram
+  task automatic next_split_second();
+    begin_scenario("next split while the head empties, position 2 in sram");
+    hit_start = hit_next_split_second;
+    for (int i = 0; i <= 23; i++) script(10 * i, 1'b0);
+    script(1000, 1'b0);
+    for (int i = 1; i <= 8; i++) script(80 + i, 1'b0);
+    repeat (7) script(-1, 1'b1);
+    script(155, 1'b1);
+    run_script();
+    expect_hit(hit_start, hit_next_split_second, "a next split with position 2 present in the slot that empties the head");
+    for (int i = 0; i <= 8; i++) expected.push_back(10 * i);
+    expect_range(81, 88);
+    for (int i = 9; i <= 15; i++) expected.push_back(10 * i);
+    expected.push_back(155);
+    for (int i = 16; i <= 23; i++) expected.push_back(10 * i);
+    expected.push_back(1000);
+    end_scenario();
+  endtask
+
+  // position 2 full in sram, the head down to one entry, then an insert that splits position 2 while the head empties
+  task automatic second_split(input bit lower);
+    int unsigned start_count;
+    start_count = lower ? hit_collision_lower : hit_collision_upper;
+    begin_scenario(lower ? "position 2 split, new entry in the lower half" : "position 2 split, new entry in the upper half");
+    for (int i = 0; i <= 31; i++) script(i, 1'b0);
+    repeat (7) script(-1, 1'b1);
+    script(lower ? 20 : 28, 1'b1);
+    run_script();
+    expect_hit(start_count, lower ? hit_collision_lower : hit_collision_upper, "a position 2 split in the slot that empties the head");
+    expect_range(0, lower ? 20 : 28);
+    expect_range(lower ? 20 : 28, 31);
+    end_scenario();
+  endtask
+
+  // ascending ranks to capacity, then one insert and one dequeue in every slot
+  task automatic ascending_full();
+    int eight;
+    begin_scenario("ascending ranks at full occupancy");
+    fill(ASCENDING);
+    eight = 0;
+    for (int i = 1; i < SUBLISTS; i++) begin
+      if (dut.valid[i] && dut.count[i] == 5'd8) eight++;
+    end
+    $display("%s: %0d descriptors in %0d positions, %0d beyond the head hold 8, %0d rows free", scenario,
+             model_size, $countones(dut.valid), eight, $countones(dut.u_free_list.free_q));
+    if (model_size != CAPACITY || dut.valid[SUBLISTS-1]) begin
+      $display("BENCH FAIL %s: %0d descriptors, last position valid %b", scenario, model_size, dut.valid[SUBLISTS-1]);
+      errors++;
+    end
+    insert_percent = 100;
+    dequeue_percent = 100;
+    run_slots(1500);
+    expect_range(0, sequence_step - 1);
+    end_scenario();
+  endtask
+
+  // an sram insert as the last work before the gate closes
+  task automatic write_before_idle();
+    int unsigned target;
+    begin_scenario("sram insert before an idle gap");
+    target = inserts + 26;
+    for (int i = 0; i <= 24; i++) script(i, 1'b0);
+    script(25, 1'b0);
+    while (inserts < target) @(negedge clk);
+    while (cycle < last_insert_cycle + 4) @(negedge clk);
+    idle_cycles = 0;
+    idle_enables = 0;
+    idle_gated = 0;
+    watch_idle = 1'b1;
+    repeat (30) @(negedge clk);
+    watch_idle = 1'b0;
+    $display("%s: %0d idle cycles, %0d gated, %0d with a store enable", scenario, idle_cycles, idle_gated, idle_enables);
+    if (idle_enables != 0 || idle_gated != idle_cycles) begin
+      $display("BENCH FAIL %s: store enabled or root gate open during the idle gap", scenario);
+      errors++;
+    end
+    expect_range(0, 25);
+    end_scenario();
+  endtask
+
+  // the head splits while next holds a sublist, so next's old contents become position 2
+  task automatic head_split(input bit next_full);
+    begin_scenario(next_full ? "head split with next full" : "head split with next partly full");
+    hit_start = next_full ? hit_spill_next_full : hit_head_split_lower;
+    for (int i = 10; i <= 25; i++) script(i, 1'b0);
+    script(26, 1'b0);
+    if (next_full) begin
+      for (int i = 27; i <= 33; i++) script(i, 1'b0);
+    end
+    for (int i = 0; i <= 8; i++) script(i, 1'b0);
+    run_script();
+    expect_hit(hit_start, next_full ? hit_spill_next_full : hit_head_split_lower, "a head split that spills next");
+    expect_range(0, 8);
+    expect_range(10, next_full ? 33 : 26);
+    end_scenario();
+  endtask
+
+  // a rank equal to entry 8 of a full sublist must land after it, in head, next and sram
+  task automatic equal_to_middle();
+    begin_scenario("equal to entry 8 of the head");
+    for (int i = 0; i <= 15; i++) script(i, 1'b0);
+    script(8, 1'b0);
+    run_script();
+    expect_range(0, 8);
+    expect_range(8, 15);
+    end_scenario();
+
+    begin_scenario("equal to entry 8 of next");
+    hit_start = hit_next_split;
+    for (int i = 0; i <= 23; i++) script(i, 1'b0);
+    script(16, 1'b0);
+    run_script();
+    expect_hit(hit_start, hit_next_split, "a next split");
+    expect_range(0, 16);
+    expect_range(16, 23);
+    end_scenario();
+
+    begin_scenario("equal to entry 8 of an sram row");
+    hit_start = hit_sram_split_upper;
+    for (int i = 0; i <= 31; i++) script(i, 1'b0);
+    script(24, 1'b0);
+    run_script();
+    expect_hit(hit_start, hit_sram_split_upper, "an sram split into the upper half");
+    expect_range(0, 24);
+    expect_range(24, 31);
+    end_scenario();
+  endtask
+
+  // an offset 8 row reaches position 2, then is either rewritten by the emptying slot's insert or prefetched
+  task automatic offset_prefetch(input bit rewrite);
+    begin_scenario(rewrite ? "insert into an offset 8 row while the head empties" : "prefetch of an offset 8 row");
+    hit_start = rewrite ? hit_collision_offset : hit_prefetch_offset;
+    for (int i = 0; i <= 31; i++) script(i, 1'b0);
+    script(20, 1'b0);
+    repeat (15) script(-1, 1'b1);
+    script(rewrite ? 27 : -1, 1'b1);
+    run_script();
+    expect_hit(hit_start, rewrite ? hit_collision_offset : hit_prefetch_offset,
+               rewrite ? "an insert into an offset 8 row at position 2 while the head empties" : "a prefetch of an offset 8 row");
+    expect_range(0, 20);
+    expect_range(20, rewrite ? 27 : 31);
+    if (rewrite) expect_range(27, 31);
+    end_scenario();
+  endtask
+
   int unsigned seed = 1;
   int unsigned sustained_cycles = 100000;
+  string test = "random";
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sustained=%d", sustained_cycles));
+    void'($value$plusargs("test=%s", test));
     void'($urandom(seed));
+    if (test != "random") begin
+      insert_percent = 0;
+      dequeue_percent = 0;
+    end
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     run_slots(2);
 
+    case (test)
+      "next_split_refill": begin
+        next_split_refill(1'b0);
+        next_split_refill(1'b1);
+      end
+      "next_split_second": next_split_second();
+      "second_split_lower": second_split(1'b1);
+      "second_split_upper": second_split(1'b0);
+      "second_split_repeat": begin
+        for (int round = 0; round < 40; round++) begin
+          second_split(round % 2 == 0);
+        end
+      end
+      "ascending_full": ascending_full();
+      "write_before_idle": write_before_idle();
+      "head_split": head_split(1'b0);
+      "head_split_next_full": head_split(1'b1);
+      "equal_to_middle": equal_to_middle();
+      "offset_prefetch": begin
+        offset_prefetch(1'b1);
+        offset_prefetch(1'b0);
+      end
+      "random": random_run();
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test);
+        errors++;
+      end
+    endcase
+
+    $display("%s: inserts %0d dequeues %0d gated cycles %0d most positions %0d", test, inserts, dequeues,
+             gated_cycles, max_positions);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  task automatic random_run();
     // directed hazards
     refill_scenario(165, 1'b1);
     refill_scenario(235, 1'b1);
@@ -437,7 +747,6 @@ module part_unit_tb;
     run_slots(int'(sustained_cycles / 3));
     drain();
 
-    $display("inserts %0d dequeues %0d gated cycles %0d most positions %0d", inserts, dequeues, gated_cycles, max_positions);
     $display("sram split lower %0d upper %0d, head split spill %0d alone %0d, next split %0d with refill %0d",
              hit_sram_split_lower, hit_sram_split_upper, hit_head_split_spill, hit_head_split_alone,
              hit_next_split, hit_next_split_refill);
@@ -459,13 +768,7 @@ module part_unit_tb;
       $display("BENCH FAIL: the root gate never closed");
       errors++;
     end
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", errors);
-    end
-    $finish;
-  end
+  endtask
 
   initial begin
     #(50_000_000);
