@@ -2,11 +2,13 @@
 Ovenbird-PIFO Design Review
 ===========================
 
-The architecture plan was reviewed before design work from the requirements
+The architecture plan was reviewed before design work, from the requirements
 and the plan alone. Each finding below was shown with a concrete failing
-case, and each fix is part of the Specification. The plan was reviewed a
-second time after those fixes, and the cases that held are listed in the
-second table. The last column names the testbench run (test=NAME) or the
+case. The fix column gives the fix as built, which the Specification
+describes. The plan was reviewed a second time after those fixes, and the
+cases of that review are listed with their status. The partition was later
+changed to drop pending writes and merges, and that change gets the same
+review. The last column names the testbench run (test=NAME) or the
 implementation run that covers each finding.
 
 Plan review
@@ -14,7 +16,7 @@ Plan review
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 32 9 31 22
+   :widths: 6 30 9 33 22
 
    * - ID
      - Failing case
@@ -27,29 +29,41 @@ Plan review
        contents, and its write destroys nine descriptors. A refill or merge
        that reads the row being inserted fails the same way.
      - serious
-     - Rows with a pending write are held in flops and each read takes the
-       pending data by row. A maintenance read of the row being inserted
-       takes the new row and cancels that write.
-     - queue_full (adversarial rank orders), workload (exact order against
-       the model), partition unit bench
+     - No read ever needs a bypass, because every split costs one write in
+       the insert's own write cycle (phase 0 of the next slot), and a head
+       or next split writes its spilled half in the read cycle. Each write
+       is done before the next slot's read. A prefetch of the row that the
+       same slot's insert rewrites takes the insert's new row and cancels
+       that write.
+     - queue_full (rows split and inserted next to the split, up to 320
+       entries, order checked against the model), workload (exact order at
+       full rate), partition unit testbench (insert into the new row in the
+       slot after a split, prefetch of the row being rewritten, spill while
+       next loads)
    * - R2
      - With a magnitude compare, small ranks sort ahead of large ones at every
        wrap. With a serial compare alone, a backlogged flow's later tags read
        as past, and an idle flow's old tag reads as future once vt has moved
        2^15.
      - serious
-     - Serial compares throughout, clamped finish tags, a virtual time that
-       never moves backward, and a tag sweep paced by dequeues.
-     - rank_wrap
+     - Serial compares throughout, 16.10 finish tags clamped to vt + 0x7FFF,
+       a virtual time that never moves backward, and a tag sweep of one
+       visit per two dequeue slots (vt moves at most 28,672 between visits).
+       Queued ranks lie within 2,254 units of vt, so the clamp never acts.
+     - rank_wrap (two wraps, backlogged costly flow, flows that return after
+       vt has moved 2^15), small_packets
    * - R3
      - A 16-entry head can take the next sublist only when both fit, and a
        refill queued behind a split write slips a slot. About once in 850
        slots the extract finds nothing.
      - serious
-     - Head and next sublists both in flops, next moves into the head in one
-       cycle, position 2 prefetched in a maintenance cycle.
-     - workload (cycles_per_packet, dequeue_latency, latency checked on
-       every dequeue)
+     - Head and next sublists both in flops. Next moves into the head in the
+       cycle in which the head empties, and position 2 is read into next in
+       phase 2 of that slot. The head holds at least 8 entries after a
+       refill, so the prefetch is needed at most once in 8 slots and never
+       waits.
+     - workload (cycles_per_packet 3, dequeue_latency 3, latency checked on
+       every pointer)
    * - R4
      - The flow table has no write mask, so the ALU writes back a word read a
        slot earlier. An AXI weight write in between is lost, and later
@@ -63,26 +77,31 @@ Plan review
        idle and on idle ports, and its write-back can restore an older
        finish tag.
      - serious
-     - No background scrub. The tag sweep runs only in slots with a dequeue,
-       and corrected words go back with the packet's own write.
-     - idle, one_port (enable cycles of each macro counted, zero for an idle
-       port)
+     - No background scrub. The tag sweep runs only in slots with a dequeue
+       and writes only stale or corrected words, and any packet or AXI write
+       of the flow cancels its write. Corrected words go back with the
+       packet's own write.
+     - idle, one_port (activity for the power scripts, which count the
+       enable cycles of each macro and require zero for an idle port)
    * - R6
      - The partition root gate was closed during reset, so the partition's
        synchronous reset did not act. A port disable with a dequeue in
        flight closed the gate before the pointer left.
      - serious
-     - The root gate is open while the partition reset is active or any work
-       is pending or in flight. A port disable lowers only the ready
-       outputs. Group gate enables include the reset.
-     - four-state reset simulation, core_reset, port_enable
+     - The root gate is open while the partition reset is active, the
+       partition is busy, a packet is in the rank ALU or at ins_valid, or a
+       dequeue is accepted, in flight or being returned. A port disable
+       lowers only the ready outputs. Group gate enables include the reset.
+     - four-state reset simulation, core_reset, port_enable (disable with
+       dequeues in flight)
    * - R7
      - After an AXI reset with a read in the ring, the next access receives
        the old response. After a core reset that clears the ring, the slave
        waits forever.
      - serious
-     - Requests carry a sequence tag and stale responses are dropped. An
-       access in flight across a core reset is answered with SLVERR.
+     - Requests carry a 4-bit sequence tag and stale responses are dropped.
+       An access in flight across a core reset is answered with SLVERR.
+       After an AXI reset the slave waits for the outstanding response.
      - core_reset, axi_reset (access in flight, access in the first cycle
        after each reset)
    * - R8
@@ -91,8 +110,8 @@ Plan review
        about 0.2% against 0.8%.
      - serious
      - The top takes 2.0% and a partition 0.4% of the 2.4% at full load,
-       measured at SS, with straps sized from a drop run at placement.
-     - IR at both levels, at placement and at sign-off
+       measured at SS, with straps checked by a drop run at placement.
+     - IR at both levels, at placement and at sign-off (not yet run)
    * - R9
      - The fakeram Liberty charges 1.345 pJ per clock edge on top of the
        macro power figure, so a 64x256 at 75% duty reads 3.4 mW instead of
@@ -100,7 +119,8 @@ Plan review
      - serious
      - Power runs read a copy of the fakeram view without internal power,
        and macro power is the estimate times the measured duty.
-     - full-load power report (power and duty of each macro)
+     - full-load power report with the power and duty of each macro (not
+       yet run)
    * - R10
      - The outside divider delays axi_clk by 34 ps (FF) to 84 ps (SS), and
        a hand-off bit between adjacent flops arrives after about 32 ps at
@@ -108,20 +128,21 @@ Plan review
      - serious
      - The integration notes set a lag window of 0 to 100 ps, modelled as
        source latency on axi_clk in every mode.
-     - hold at FF in every mode, one bench run with a varied lag
+     - hold at FF in every mode (not yet run), every run with a 40 ps lag
+       and registers with a lag of 5 to 100 ps
    * - R11
      - A one-cycle core response launched between AXI edges is gone before
        axi_clk samples it.
      - minor
      - Toggle handshakes in both directions.
-     - core_reset, axi_reset, ecc (accesses to each slice, both axi_clk
-       phases)
+     - registers (lag varied per access), core_reset, axi_reset, ecc
+       (accesses to each slice)
    * - R12
      - 110 x 85 um is 54% only over the area left after macros and
        keep-outs. Counting macros, as sign-off does, it is 66%.
      - minor
-     - Utilization is cell and macro area over the core, so a partition is
-       about 135 x 85 um.
+     - Utilization is cell and macro area over the core. The partition is
+       136.08 x 92.88 um, held between 50% and 60% at placement.
      - floorplan check at placement
    * - R13
      - At one flow-table access per slot the reset sweep takes 6,144
@@ -135,7 +156,7 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 27 9 27 19 12
+   :widths: 6 26 9 27 18 14
 
    * - ID
      - Failing case
@@ -156,18 +177,17 @@ Second review
      - A delayed split write lands after a newer insert into the same row
        and overwrites it.
      - serious
-     - An insert that takes pending data updates the pending entry or
-       cancels the pending write.
-     - queue_full, workload, partition unit bench
-     - fixed
+     - The built partition has no pending writes. Every write is done
+       before the next slot's read (R1).
+     - queue_full, workload, partition unit testbench
+     - cannot arise
    * - S3
      - An insert into either row of a merge in progress leaves 17 entries
        for a 16-entry row.
      - serious
-     - The merge is abandoned when an insert selects either row before it
-       completes, and merge reads do not cancel insert writes.
-     - queue_full, workload, partition unit bench
-     - fixed
+     - No merges are built (see Open deviations).
+     - queue_full, workload
+     - cannot arise
    * - S4
      - A reset of one clock domain alone leaves the toggles unequal, which
        creates a false register access or accepts an old response.
@@ -193,3 +213,109 @@ Second review
        tag with the default cost code, and records the flow ID.
      - ecc
      - fixed
+
+Review of the changed partition
+===============================
+
+The partition as built has no pending-row queue and no merges, splits with
+one write, and has 40 sublists. It was reviewed from the requirements, the
+plan and a description of the change, without the RTL. The reviewer's cases
+were then run as directed scenarios of the partition unit testbench (make
+unit) on the RTL as it stood. Each held, and each scenario was seen to fail
+on a deliberately broken copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 25 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - Inserts 0 to 23 fill the head (0 to 7) and next (8 to 23). Seven
+       dequeues leave one entry in the head. An insert of 24 in the slot
+       whose dequeue empties the head splits next, and next moves into the
+       head with no position 2 to prefetch, so the spilled entries 16 to 24
+       would be lost.
+     - serious
+     - Next is loaded from the split result in that slot, and an existing
+       position-2 row stays where it is.
+     - unit: next_split_refill, next_split_second
+     - held as built
+   * - P2
+     - Position 2 is full (16 to 31) and the head holds one entry. An insert
+       of 20 splits position 2 in the slot whose dequeue empties the head.
+       The prefetch would read the old row, losing 20 and returning 24
+       twice.
+     - serious
+     - When the slot's insert targets position 2 and the head empties, next
+       takes the insert's result, the new row's write is cancelled and that
+       row returns to the free list.
+     - unit: second_split_lower, second_split_upper, second_split_repeat
+       (40 repeats, every row free after the drain)
+     - held as built
+   * - P3
+     - Ascending ranks fill 39 positions, 37 of them with exactly 8
+       entries, so a port holds 320 descriptors, not the 16 per sublist that
+       the requirements state, and no merge can pack them closer.
+     - serious (requirement)
+     - Capacity is specified as 8 per sublist (320), which any split-based
+       list can guarantee against adversarial ranks. Listed under open
+       deviations.
+     - unit: ascending_full; queue_full
+     - open deviation
+   * - P4
+     - The insert write lands on the edge that ends phase 0 of the next
+       slot. If busy did not cover that edge, an insert followed by an idle
+       gap would leave the write and its chip enable pending through the
+       idle time.
+     - minor
+     - busy, set by the insert in phase 1, keeps the root gate open for
+       exactly that edge.
+     - unit: write_before_idle (no store chip enable while the gate is
+       closed, the entry present after the drain)
+     - held as built
+   * - P5
+     - A split of the full head must push its upper half into next and
+       write next's old contents as the new position 2. Written to SRAM
+       directly, the upper half would leave after next's entries.
+     - minor
+     - The specification describes the head split as built.
+     - unit: head_split, head_split_next_full
+     - held as built
+   * - P6
+     - An insert equal to entry 8 of a full sublist, and a prefetch of an
+       offset-8 row that the same slot rewrites, are the two places where a
+       less-or-equal compare or a half swap applied twice would misorder
+       entries.
+     - minor
+     - None needed.
+     - unit: equal_to_middle, offset_prefetch
+     - held as built
+
+Open deviations
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Requirement
+     - Built design and reason
+     - Status
+   * - Requirements, section Function: "sparse neighbors merge"
+     - No merges are built. Every position but the head holds at least 8
+       entries, so 8 x SUBLISTS descriptors (320) always fit without them.
+       A merge would only free positions beyond the guaranteed capacity,
+       which in_ready never uses.
+     - open
+   * - Requirements, section Function: "Capacity is 16 descriptors per
+       sublist"
+     - A port holds 8 descriptors per sublist (320 with 40 sublists).
+       Sixteen is the size of a sublist row. A split leaves 8 and 9 entries,
+       so adversarial ranks (ascending ones among them) leave most sublists
+       at 8, and only 8 per sublist can be guaranteed.
+     - open

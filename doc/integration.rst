@@ -2,7 +2,7 @@
 Ovenbird-PIFO Integration Notes
 =================================
 
-Ovenbird-PIFO is a hard block of about 880 x 176 um in the ASAP7 PDK, one for
+Ovenbird-PIFO is a hard block of 880.20 x 176.04 um in the ASAP7 PDK, one for
 each 800G port group, so 64 sit on the die. It contains four hardened
 partitions (pifo_partition) and twelve SRAM macros. Its long edges face the
 packet buffer (south) and the egress pipeline (north), and its clocks,
@@ -41,9 +41,8 @@ Resets
 ======
 
 core_rst_n and axi_rst_n are synchronous and active low, each sampled on its
-own clock. core_rst_n must be held low for at least 8 core_clk cycles and
-axi_rst_n for at least 4 axi_clk cycles. Either can be asserted alone, and
-the Interface manual, section Resets, gives the outcome of each. After a core
+own clock. Either can be asserted alone. The Interface manual, section
+Resets, gives the minimum pulse widths and the outcome of each. After a core
 reset the block spends 2,048 core_clk cycles rewriting its flow tables before
 the AXI slave accepts an access, and the ports stay closed until software
 enables them.
@@ -87,8 +86,8 @@ Test
      - AXI slave
      - **TBD**: stitched netlist
 
-Each chain holds at most about 500 flops of one clock domain. The scan flop
-(SDFHx1_ASAP7_75t_R) has only an inverted output, so the data alternate in
+Each chain holds at most 500 flops of one clock domain. The scan flop
+(SDFHx1) has only an inverted output, so the data alternate in
 polarity along a chain, and each chain's parity must be taken into account
 in the test patterns. In test mode each SRAM wrapper passes its write data to
 its read data.
@@ -105,22 +104,25 @@ Pins
      - Placement
    * - south
      - in_valid, in_ready, in_desc
-     - port p under its rank-ALU column, port 0 westmost
+     - port p under its rank-ALU column, between its flow table and its
+       partition, port 0 westmost
    * - north
      - deq_req_valid, deq_req_ready, deq_ptr_valid, deq_ptr
      - port p over its partition, port 0 westmost
    * - west
      - core_clk, axi_clk, core_rst_n, axi_rst_n, axi_*, test_mode,
        scan_en, scan_in, scan_out
-     - control region
+     - along the whole west edge, beside the control region
    * - all
      - pin coordinates
      - **TBD**: abstract of the final layout
 
-The block was closed with each input driven by a BUFx2_ASAP7_75t_R and
-each output loaded by 10 fF. The input and output delays that the chip must
-meet are listed in the Interface manual, section Port timing. The chip-level
-wiring to each pin must fit the time left outside the block.
+The pins are on M4 and M5. Slices lie at a pitch of 203.97 um east of a
+control region 60 um wide. The block was closed with each input driven by a
+BUFx2_ASAP7_75t_R and each output loaded by 10 fF. The input and output
+delays that the chip must meet are listed in the Interface manual, section
+Port timing. The chip-level wiring to each pin must fit the time left outside
+the block.
 
 Power
 =====

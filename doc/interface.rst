@@ -5,7 +5,7 @@ Ovenbird-PIFO Interface
 Ovenbird-PIFO (module pifo_top) has four independent scheduler ports. Port p
 takes descriptors at the south edge and answers dequeue requests at the north
 edge, both on core_clk. Each port has its own flow table of 2,048 flows, its
-own queue of up to 512 descriptors and its own virtual time, so flow 5 of
+own queue of up to 320 descriptors and its own virtual time, so flow 5 of
 port 0 and flow 5 of port 1 are different flows. An AXI4-Lite slave on
 axi_clk at the west edge reaches the global registers, the port registers and
 the flow tables. The rank arithmetic that orders the descriptors is given in
@@ -175,6 +175,8 @@ AXI4-Lite (west edge, axi_clk)
      - read data and response
 
 There are no protection signals. The slave serves one transaction at a time.
+While idle it samples the valid signals and raises the matching ready
+outputs one axi_clk cycle later.
 
 Test (west edge)
 ----------------
@@ -268,9 +270,9 @@ in_ready[p] is high in a phase-0 cycle when all of the following hold:
 
 - the core is out of reset and the port's reset sweep has ended,
 - the port is enabled (CTRL.enable is 1),
-- the port's occupancy is below 512, counting the transfers of earlier
-  cycles (occupancy is descriptors accepted minus dequeue requests
-  accepted),
+- the port's occupancy is below the capacity of 320 (CONFIG[31:16]),
+  counting the transfers of earlier cycles (occupancy is descriptors
+  accepted minus dequeue requests accepted),
 - no AXI flow-table operation of the port takes this slot.
 
 An AXI flow-table operation takes one slot of its own, in which in_ready is
@@ -329,7 +331,8 @@ Responses
    * - DECERR
      - 2'b11
      - an address with addr[1:0] not 0, or an address that no register
-       occupies (read data 0, write ignored)
+       occupies (0x0010 to 0x00FF, 0x0200 to 0x7FFF, offsets 0x24 to 0x3C
+       of a port block), read data 0, write ignored
 
 The checks apply in this order: alignment and the register map (DECERR),
 write strobes (SLVERR), then the register itself. A partial-strobe write to
@@ -357,9 +360,9 @@ Global registers
    * - 0x0004
      - CONFIG
      - RO
-     - 0x0200_0440
-     - [7:0] sublists per partition (64), [15:8] ports (4), [31:16]
-       capacity per port (512)
+     - 0x0140_0428
+     - [7:0] sublists per partition (40), [15:8] ports (4), [31:16]
+       capacity per port (320)
    * - 0x0008
      - STATUS
      - RO
@@ -374,7 +377,8 @@ Global registers
 
 CONFIG follows the sizing parameter. With S sublists it reads S, 4 and 8 x S.
 As the slave takes no access before the core is ready, STATUS reads with bit
-0 set.
+0 set. Both STATUS fields reach the global registers 2 to 6 core_clk cycles
+after they change in the slices.
 
 Port registers
 --------------
@@ -411,7 +415,7 @@ Port p has a block of 0x40 bytes at 0x0100 + 0x40 x p. Offsets from 0x24 to
      - OCCUPANCY
      - RO
      - 0
-     - [9:0] INSERTED minus DEQUEUED (0 to 512)
+     - [9:0] INSERTED minus DEQUEUED (0 to 320)
    * - 0x10
      - VTIME
      - RO
@@ -438,7 +442,7 @@ Port p has a block of 0x40 bytes at 0x0100 + 0x40 x p. Offsets from 0x24 to
      - RW
      - 0
      - [5:0] bit A, [13:8] bit B, [17:16] mode (0 off, 1 flip A, 2 flip A
-       and B, 3 reserved)
+       and B, 3 flip nothing)
 
 Flow windows
 ------------
@@ -464,7 +468,14 @@ After the reset sweep each word reads 0 (F = 0, c = 0). A write changes only
 the cost code and keeps the finish tag that the flow has at that point, from
 the flow table or from a packet of the same flow still in the pipeline. Each
 flow-table access is an operation in the port's rank-ALU pipeline and takes a
-slot of its own. Each operation writes its word back, a read included.
+slot of its own. A write always writes the word back. A read writes it back
+only after a single or double error.
+
+A finish tag that has fallen behind the virtual time does not read back
+exactly. The tag sweep replaces it by the virtual time of its visit, which
+may lie behind the present one, and ranks are the same either way. A tag read
+through the window lies within 28,700 rank units of VTIME, compared as
+serial numbers.
 
 Single and double errors in a flow-table word have the outcomes listed in
 the Specification, section SEC-DED outcomes. For a read the AXI response is
@@ -474,12 +485,19 @@ data bits after a double error.
 Error injection
 ---------------
 
+Codeword bits 0 to 31 hold the data word as the flow window shows it (c in
+bits 0 to 5, F in bits 6 to 31), and bits 32 to 38 hold the check bits.
+
 With ECC_INJECT.mode at 1 or 2, the next flow-table write of the port by a
 packet or by an AXI operation stores its codeword with bit A (mode 1) or bits
 A and B (mode 2) inverted. The reset sweep and the tag sweep do not take an
-injection. The mode field then returns to 0, and A and B keep their values.
-The bits are inverted by an exclusive OR of one-hot masks, so an index above
-38 inverts nothing, and mode 2 with A equal to B leaves the codeword intact.
+injection. An AXI read of a word without error writes nothing, so the
+injection waits for the next write, while a read that corrects a single error
+writes the word back and takes it. The mode field then returns to 0, and A
+and B keep their values. Mode 3 is stored and read back, inverts nothing and
+is not cleared. The bits are inverted by an exclusive OR of one-hot masks, so
+an index above 38 inverts nothing, and mode 2 with A equal to B leaves the
+codeword intact.
 
 The corrupted word shows its error when it is next read, by a packet, an AXI
 operation or the tag sweep. The tag sweep runs only in slots with a dequeue,
@@ -501,11 +519,16 @@ depth of those pipelines is given below.
    * - Item
      - Cycles
    * - core_rst_n pin to the slice of port p (D_p)
-     - **TBD**: from the reset RTL
+     - p + 2 core_clk
+   * - core_rst_n pin to the global registers
+     - 2 core_clk
+   * - core_rst_n sampled low to axi_awready, axi_wready and axi_arready low
+     - at most 2 axi_clk
    * - axi_rst_n pin to the slave
-     - **TBD**: from the reset RTL
-   * - core ready to axi_awready, axi_wready and axi_arready
-     - **TBD**: from the control RTL
+     - 2 axi_clk
+   * - STATUS core ready to axi_awready, axi_wready or axi_arready high, with
+       its valid already high
+     - at most 2 axi_clk
 
 While the logic behind a port is in reset, the port accepts nothing. From the
 cycle after a reset reaches its logic until it ends there, in_ready,
@@ -532,10 +555,12 @@ CTRL.enable has been set.
 
 An AXI access that the slave has taken (for a write, address and data both)
 and not yet answered when the core reset reaches the AXI side is answered
-with SLVERR and read data 0. A write
-in that position may or may not have reached its register before the reset,
-and the reset clears that register in either case. The slave then waits for
-core ready before it takes the next access.
+with SLVERR and read data 0. A write in that position may or may not have
+reached its register before the reset, and the reset clears that register in
+either case. The slave then waits for core ready before it takes the next
+access. A write whose data had not yet been taken when the reset arrived is
+not answered with SLVERR. The slave takes its data after the sweep and
+carries the write out.
 
 AXI reset
 ---------
@@ -565,18 +590,20 @@ Requests that meet
      - Outcome
    * - two descriptors of equal rank at one port
      - They leave in the order in which they were accepted.
-   * - an insert and a refill or split on one sublist row
+   * - an insert and a prefetch or split on one sublist row
      - Invisible at the ports. The dequeue order stays exact.
    * - an AXI write of a cost code and packets of the same flow
-     - Packets accepted before the write's handshake (AW and W both taken)
-       use the old cost, and packets accepted after its B handshake the new
-       one. Packets accepted in between may use either, with one switch
-       point (all earlier packets old, all later new). The finish tag is kept
-       in every case.
+     - Packets accepted in core_clk cycles that end at or before the edge at
+       which the write is taken (AW and W both done) use the old cost.
+       Packets accepted in the cycle that ends at the B handshake edge, or
+       later, use the new one. Packets accepted in between may use either,
+       with one switch point (all earlier packets old, all later new). The
+       finish tag is kept in every case.
    * - an AXI read of a flow word and packets of the same flow
      - The read returns the word as left by some packet boundary between the
-       AR handshake and the R handshake, with packets accepted before the AR
-       handshake included and packets after the R handshake excluded.
+       two handshakes. Packets accepted in cycles that end at or before the
+       AR handshake edge are included, and packets accepted in the cycle
+       that ends at the R handshake edge, or later, are excluded.
    * - an AXI flow-table access and the intake of its port
      - The access takes one slot, in which in_ready is low.
    * - an AXI write and an AXI read arriving together
@@ -604,13 +631,15 @@ Requests that meet
      - Not taken until the slave's ready rises, after core ready for a core
        reset, or after the outstanding response for an AXI reset.
    * - ECC_INJECT written under traffic
-     - The injection lands on the first packet or AXI write of the port after
-       the register write takes effect, which happens between the write's
-       address and data handshakes and its B handshake. To aim it at one flow,
-       write ECC_INJECT while the port carries no traffic, then send the
-       single packet or AXI write.
+     - The injection lands on the first flow-table write of the port by a
+       packet or an AXI operation after the register write takes effect,
+       which happens between the write's address and data handshakes and its
+       B handshake. To aim it at one flow, write ECC_INJECT while the port
+       carries no traffic, then send the single packet or AXI write.
    * - counters, OCCUPANCY, VTIME and STATUS read under traffic
      - The value is sampled when the request reaches its slice, between the
        AR and R handshakes, and lies between the values at those two points.
        A read whose AR handshake comes at least 12 core_clk cycles after the
-       port's last transfer and last pointer returns the final value.
+       port's last transfer and last pointer returns the final value. A
+       STATUS read needs 20 cycles, because a port stays busy until its last
+       insert has left the partition.

@@ -18,7 +18,7 @@ port enables and counters.
 The block is built in the ASAP7 PDK with a core clock of 892.9 MHz (1.1199
 ns). Each port accepts one descriptor and one dequeue request every three
 cycles, which is 297.6 million packets a second, the rate of minimum-size
-packets on 200GbE. A port holds 512 descriptors. The behaviour at the ports
+packets on 200GbE. A port holds 320 descriptors. The behaviour at the ports
 and registers is specified in the Interface manual, and the block's needs at
 chip level in the Integration Notes.
 
@@ -33,95 +33,127 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 48 16
+   :widths: 14 16 36 22 12
 
    * - Level
      - Unit
      - Function
+     - Modules
      - Macros
    * - pifo_top
      - intake (x4)
      - input register and AXI slot arbitration, one descriptor accepted every
        three cycles
+     - intake
      -
    * - pifo_top
      - rank ALU (x4)
      - flow-table read, SEC-DED check, start and finish tags, write-back,
-       forwarding between operations of one flow
+       forwarding between operations of one flow, tag and reset sweeps
+     - rank_alu, secded_decode, secded_encode, tag_sweep, reset_sweep
      -
    * - pifo_top
      - flow table (x4)
      - wrapper of one fakeram7_2048x39 with clock gate, shift hold-off and
        test bypass
+     - flow_table
      - 4 x fakeram7_2048x39
    * - pifo_top
      - slice registers (x4)
-     - port enable, counters, error injection, partition root gate and
-       reset register, north-edge dequeue registers
+     - port enable, counters, error injection, north-edge dequeue registers,
+       partition root gate and reset register
+     - slice_registers, dequeue_port, partition_gate
      -
    * - pifo_top
      - control
      - AXI4-Lite slave on axi_clk, hand-off to core_clk, register ring to
        the slices, global registers
+     - pifo_control, axi_slave, ctrl_handoff, ring_node,
+       ctrl_global_registers
      -
    * - pifo_top
      - reset and test
      - reset pipelines to each slice, test-mode distribution
+     - reset_test
      -
    * - pifo_partition (x4)
      - insert
-     - minima compare and select, sublist insert, split
+     - compare with every minimum, one-hot select, placement in a sublist,
+       split
+     - part_minima, part_place, part_serial_compare
      -
    * - pifo_partition
      - minima array
-     - ordered list of sublists in flops (row, minimum rank, count)
+     - ordered list of sublists in flops (valid, count, minimum, row,
+       offset)
+     - part_minima
      -
    * - pifo_partition
      - sublist store
      - wrapper of two fakeram7_64x256 at one address, 64 rows of 512 bits
+     - sublist_store
      - 2 x fakeram7_64x256
    * - pifo_partition
-     - head and extract
-     - head and next sublists in flops, refill, dequeue, rank to the
-       virtual time
+     - head and next
+     - head and next sublists in flops, pop, refill from the sublist store,
+       rank to the virtual time
+     - part_lists
      -
    * - pifo_partition
-     - maintenance
-     - second split write, merge, prefetch, free-row list, SRAM slot
-       arbitration
+     - free rows
+     - one flag a row, lowest free row registered a cycle ahead of its use
+     - part_free_list
      -
 
-The top's logic outside the partitions is planned at about 17,000 cells and
-each partition at about 23,000. pifo_top instantiates four pifo_slice and four
+Each slice is one pifo_slice. pifo_top instantiates four pifo_slice and four
 pifo_partition in a generate loop (gen_port[p].u_slice and
 gen_port[p].u_partition), with the control unit and the reset and test unit.
+Every clock gate is a clock_gate, which wraps ICGx1_ASAP7_75t_R.
 
-Sizing parameter
-----------------
+Sizing
+------
 
-The number of sublists per partition (SUBLISTS in the RTL package) is planned
-at 64 and can be set from 40 to 64 after the first synthesis, to come nearest
-to 23,000 cells a partition. The guaranteed capacity of a port is 8 x SUBLISTS
-descriptors (512 at 64 sublists), and the CONFIG register reports both
-figures. The macros stay as listed for any value, and the throughput does not
-depend on it.
+The number of sublists per partition (SUBLISTS in pifo_pkg) was planned at
+64 and could be set from 40 to 64, to come nearest to 23,000 cells a
+partition. The first synthesis, with ABC at 1,120 ps, gave 33,510 cells at 64
+sublists (about 3,400 of them buffers added by ABC) and 27,809 at 40.
+SUBLISTS is therefore 40. The guaranteed capacity of a port is 8 x SUBLISTS
+descriptors, and the CONFIG register reports both figures. The macros stay
+as listed for any value, and the throughput does not depend on it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 44 28 28
 
    * - Item
      - Planned
-     - Set
+     - Built
    * - SUBLISTS
      - 64
-     - **TBD**: after the first synthesis of the partition
+     - 40
+   * - capacity per port (descriptors)
+     - 512
+     - 320
    * - partition cells after synthesis
      - 23,000
-     - **TBD**: first synthesis
+     - 27,809
+   * - partition flops
+     -
+     - 2,902
+   * - slice flops (each of four)
+     -
+     - 684
+   * - control flops
+     -
+     - 161 on axi_clk, about 550 on core_clk
    * - top cells after synthesis (partitions excluded)
      - 17,000
-     - **TBD**: first synthesis
+     - **TBD**: synthesis of the top
+
+Of the partition's flops, 1,536 hold the head, the next sublist and the
+sublist store's read register (512 each). The rest hold the minima array,
+the free-row flags and control. The top holds about 3,200 core_clk flops
+outside the partitions.
 
 Slot schedule
 =============
@@ -130,7 +162,8 @@ Each slice runs a free-running slot phase counter that counts 0, 1, 2 and is
 reset by the slice's core reset. A slot is three cycles, and each unit uses
 fixed phases of it. Descriptors and dequeue requests are taken only in phase
 0. The slices receive the core reset through pipelines of their own, so the
-phases of two ports can differ.
+phases of two ports can differ. in_ready and deq_req_ready are registered in
+phase 2, from CTRL.enable as it is in that cycle.
 
 Rank ALU and flow table
 -----------------------
@@ -138,9 +171,8 @@ Rank ALU and flow table
 An operation is a packet descriptor or an AXI access to a flow-table word. It
 is accepted in phase 0 of one slot, reads the flow table in phase 0 of the
 next slot and writes it in phase 2 of the slot after. Phase 1 of each slot
-is left to the tag sweep. In each slot the flow table therefore reads for the
-operation of the previous slot, serves the sweep, and writes for the
-operation of the slot before that.
+is left to the tag sweep. A packet and an AXI write always write the word
+back. An AXI read writes it back only after a single or double error.
 
 .. list-table:: Pipeline of an operation accepted in cycle t
    :header-rows: 1
@@ -154,24 +186,26 @@ operation of the slot before that.
      - descriptor or AXI operation taken into the intake register
    * - t+3
      - 0
-     - flow-table read (address and chip enable to the macro)
+     - flow-table read, products of the length and (4 + c[1:0]) shifted by
+       4 and registered
    * - t+4
      - 1
      - read data registered next to the macro
    * - t+5
      - 2
-     - SEC-DED check and correction, forwarding from the previous
-       operation of the same flow
+     - SEC-DED check and correction, forwarding from the operation one slot
+       earlier
    * - t+6
      - 0
      - start tag and increment, using the virtual time register as it is in
-       this cycle
+       this cycle, ECC counter events, AXI response formed
    * - t+7
      - 1
      - new finish tag and clamp
    * - t+8
      - 2
-     - check-bit encode and flow-table write
+     - check-bit encode, error injection, flow-table write, visible count
+       of the dequeue port updated
    * - t+9
      - 0
      - ins_valid, ins_rank and ins_ptr to the partition
@@ -201,8 +235,8 @@ Dequeue
      - deq_valid to the partition, entry 0 of the head sublist popped
    * - t'+2
      - 2
-     - deq_ptr_valid, deq_ptr and deq_rank registered at the partition
-       outputs, virtual time register updated at the end of the cycle
+     - deq_ptr_valid, deq_ptr and deq_rank at the partition outputs,
+       virtual time register updated at the end of the cycle
    * - t'+3
      - 0
      - deq_ptr_valid and deq_ptr at the north pins from the slice's port
@@ -219,29 +253,35 @@ Partition slot
 --------------
 
 The partition receives ins_valid only in phase 0 and deq_valid only in phase
-1, and its outputs are registered. The sublist store has one access each
-cycle, and the three cycles of a slot serve, in order, the insert read,
-maintenance (prefetch read, second split write, merge) and the insert write.
+1, and its outputs are registered. The sublist store has one access a cycle,
+and each phase has one fixed use.
 
 .. list-table:: Partition slot
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 10 50 40
 
    * - Phase
      - Logic
      - Sublist store
    * - 0
-     - ins_valid, minima compare, priority select and update decode
-     - **TBD**: from the partition RTL
+     - ins_valid, rank compared with every minimum and registered, the
+       previous slot's row insert placed
+     - write of the previous slot's row insert (cancelled when next takes
+       that row)
    * - 1
-     - deq_valid, head pop
-     - **TBD**: from the partition RTL
+     - one-hot select, insert into the head or next, deq_valid and head
+       pop, next into the head when the head empties
+     - read of the selected row, or the spill write of a head or next split
    * - 2
-     - deq_ptr_valid, deq_ptr, deq_rank and busy registered
-     - **TBD**: from the partition RTL
+     - split boundary of a row from the macro outputs, minima array update
+       at the end of the cycle, deq_ptr_valid, deq_ptr, deq_rank and busy
+       registered
+     - prefetch read of position 2 when the head emptied in this slot
 
-The minima array changes only in fixed cycles of the slot, so that an extract
-and a split in one slot see one consistent list.
+The minima array changes once a slot, at the end of phase 2, so the compare
+in phase 0 and the select in phase 1 see the same list, and an extract and a
+split in one slot see one consistent list. Every write is done before the
+next slot's read, so no read needs data from a pending write.
 
 Memories
 ========
@@ -259,7 +299,7 @@ Memories
      - flow_table (slice)
      - 4
      - 2048 x 39
-     - one flow-table word per flow, 32 data bits and 7 check bits
+     - one codeword per flow, 32 data bits and 7 check bits
    * - fakeram7_64x256
      - sublist_store (partition), u_ram_low and u_ram_high
      - 8
@@ -305,9 +345,11 @@ more. "Below" and "above" in this section are meant in that order.
      - c
      - cost code, the inverse of the flow's weight
 
-The 32 data bits are protected by a (39,32) Hamming SEC-DED code. Which
-codeword position holds which bit is internal to the design. The error
-injection register addresses codeword positions 0 to 38.
+The 32 data bits are protected by a (39,32) Hsiao SEC-DED code. Codeword bits
+0 to 31 are the data bits and bits 32 to 38 the check bits. Each data bit
+has a check column of weight 3 and each check bit one of weight 1, and a
+non-zero syndrome that matches no column is a double error. The all-zero
+codeword is valid, so the reset sweep writes zeros.
 
 The virtual time vt of a port is 16 bits wide and resets to 0. On the dequeue
 of rank r, vt takes the value r when (r - vt) mod 2^16 lies in 1 to 0x7FFF,
@@ -341,16 +383,19 @@ Range of ranks
 --------------
 
 A dequeued rank never lies above vt after the dequeue, so every packet ranked
-above vt is still queued or in flight, and a port holds at most 512 of them.
+above vt is still queued or in flight, and a port holds at most 320 of them.
 Each packet of a flow starts where the previous one finished or at vt. The
 first packet of a flow above vt follows one that is not above it, so it lies
 at most 7 above vt, and a dequeue moves vt by at most 7. The rewrites by the
 sweeps and by the double-error rule start from vt and keep this true. A finish
-tag leads vt by at most 7 x 513 = 3,591 rank units. A packet ranked from a
+tag leads vt by at most 7 x 321 = 2,247 rank units. A packet ranked from a
 virtual time that a dequeue moves before the packet becomes visible trails vt
-by at most 7. All queued ranks thus lie within 3,598 units, far inside the
-2^15 that the serial compare needs. The clamp is a guard on the stored tag and
-does not act in operation.
+by at most 7. All queued ranks thus lie within 2,254 units, far inside the
+2^15 that the serial compare needs.
+
+The clamp can therefore never act. It is kept as a guard on the stored tag,
+its branch is excluded from coverage, and its mutants survive for the same
+reason.
 
 Tag sweep
 ---------
@@ -361,14 +406,14 @@ the free flow-table cycle (phase 1) of each slot with a dequeue of that port,
 and in no other slot, because vt moves only on dequeues and no macro may be
 enabled at idle.
 
-One visit reads flow f in one such cycle and writes it in the next. Flows are
-visited in order from 0 to 2047 and again from 0, starting at 0 after a core
-reset. The write replaces F by {vt, 10'b0} when F[25:10] is below vt, and
-writes the corrected word after a single error. A word with a double error is
-skipped. A sweep write is dropped when a packet or an AXI operation of the
-same flow has written, or will write, that word between the sweep's read and
-its write. The sweep changes no rank, because a stale F and {vt, 10'b0} give
-the same start tag.
+One visit reads flow f in phase 1 of one dequeue slot and writes it in phase
+1 of the next dequeue slot. Flows are visited in order from 0 to 2047 and
+again from 0, starting at 0 after a core reset. The write replaces F by
+{vt, 10'b0} when F[25:10] is below vt, and writes the corrected word after a
+single error. A clean word that is not stale is not written, and a word with
+a double error is skipped. A packet or AXI write to the same flow between
+the sweep's read and its write cancels the sweep's write. The sweep changes
+no rank, because a stale F and {vt, 10'b0} give the same start tag.
 
 The bound follows from the figures above. A round of 2,048 visits takes 4,096
 dequeues. At most 7 rank units per dequeue, vt moves by at most 4,096 x 7 =
@@ -379,9 +424,9 @@ Reset sweep
 -----------
 
 After a core reset each slice writes all 2,048 words of its flow table
-with F = 0, c = 0 and valid check bits. The reset sweep uses every cycle and
-takes 2,048 cycles. Until it ends the port takes no descriptor and no dequeue
-request, and the AXI slave takes no access.
+with the all-zero codeword (F = 0, c = 0). The reset sweep uses every cycle
+and takes 2,048 cycles. Until it ends the port takes no descriptor and no
+dequeue request, and the AXI slave takes no access.
 
 SEC-DED outcomes
 ----------------
@@ -410,90 +455,166 @@ SEC-DED outcomes
        ECC_FLOW set
    * - tag sweep
      - corrected (and refreshed when stale) and written back,
-       ECC_CORRECTED + 1
+       ECC_CORRECTED + 1 at the sweep's write
      - skipped, not counted
 
 A rewrite always stores valid check bits. A double error therefore costs the
 flow its weight and its place, and the flow ID is recorded so that software
-can restore the cost code.
+can restore the cost code. An error that both a packet and the tag sweep
+read is counted once. A sweep write that a packet or AXI write cancels counts
+nothing.
 
 Partition
 =========
 
-A sublist is one row of the sublist store and holds up to 16 entries, each a
-16-bit rank and a 16-bit pointer, sorted by rank with equal ranks in arrival
-order. The minima array lists the sublists in rank order. Each position holds
-a row, the smallest rank and the count. Position 0 is the head sublist and
-position 1 the next sublist. Both live in flops and have no row.
+A partition keeps the descriptors of one port sorted by rank. A sublist
+holds up to 16 entries, each a 16-bit rank and a 16-bit pointer, sorted by
+rank with equal ranks in arrival order. The minima array lists the sublists
+in rank order, at positions 0 to SUBLISTS - 1. Position 0 is the head
+sublist and position 1 the next sublist. Both are held in flops. Each
+position from 2 up holds its sublist in one row of the sublist store.
+
+.. list-table:: Minima array, one entry a position
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Field
+     - Bits
+     - Meaning
+   * - valid
+     - 1
+     - the position holds a sublist (count above 0), positions are filled
+       from 0 without gaps
+   * - count
+     - 5
+     - entries in the sublist, 0 to 16
+   * - minimum
+     - 16
+     - rank of the sublist's entry 0 (not compared at position 0)
+   * - row
+     - 6
+     - sublist store row (positions 2 and up)
+   * - offset
+     - 1
+     - the sublist lies in entries 8 to 15 of its row, in u_ram_high, and a
+       read of the row swaps the macro halves
+
+The free-row list holds one flag for each of the 64 rows. A split takes the
+lowest free row, and a row returns to the list when its sublist moves into
+the next sublist.
 
 Insert
 ------
 
-An insert compares its rank with the minimum of each position and selects
-the last position whose minimum is not above the rank, or position 0 when
-there is none. The compare, the priority select and the decode of the array
-update take one cycle. The entry is placed after all entries of equal or
-smaller rank. Inserts into positions 0 and 1 need no SRAM access. For any
-other position the row is read, updated and written back in the slot.
+In phase 0 the new rank is compared with the minimum of every position from
+1 up, and the results are registered. In phase 1 the last position whose
+minimum is not above the rank is selected, or position 0 when there is
+none. The entry is placed after every entry of equal or smaller rank. An
+insert into the head or next sublist is placed in flops in phase 1. For any
+other position the row is read in phase 1, and the entry is placed and the
+row written back in phase 0 of the next slot. A row at offset 8 is written
+back at offset 0.
 
-Split, merge and refill
------------------------
+Split
+-----
 
-An insert into a full sublist splits it. The lower 8 of the 17 entries stay
-at the old position, and the upper 9 go to a free row that opens as a new
-position after it. The upper half is written in a later maintenance cycle. A
-split of the head or next sublist moves a flop sublist into the SRAM in the
-same way.
+An insert into a sublist of 16 entries gives 17 and splits it. When the new
+entry sorts before old entry 8, the lower part holds old entries 0 to 7 and
+the new one (9) and the upper part old entries 8 to 15 (8). Otherwise the
+lower part holds old entries 0 to 7 (8) and the upper part old entries 8 to
+15 and the new one (9). The lower part keeps the position, and the upper part
+opens a new position after it, whose minimum is the rank of old entry 8. Each
+split costs one SRAM write.
 
-Two neighbouring sublists whose counts add up to 16 or less are merged into
-one row, and the other row returns to the free list. A merge in progress is
-abandoned when an insert selects either of its rows before the merge
-completes, and a merge read does not cancel an insert write. This keeps each
-row at 16 entries or fewer.
+.. list-table:: Split cases
+   :header-rows: 1
+   :widths: 18 41 41
 
-When the head empties, the next sublist moves into the head in one cycle, and
-position 2 is read from the SRAM into the next sublist in a maintenance
-cycle. The head therefore does not run dry at one extract per slot while the
-SRAM holds entries.
+   * - Sublist
+     - Lower part (stays at the position)
+     - Upper part (new position)
+   * - row, new entry before old entry 8
+     - written to a free row in phase 0 of the next slot, which becomes the
+       position's row
+     - stays in the old row, which is marked offset 8
+   * - row, otherwise
+     - stays in the old row
+     - written to a free row in phase 0 of the next slot
+   * - next
+     - stays in next
+     - written to a free row in phase 1, as position 2
+   * - head
+     - stays in the head
+     - moves to next, and the old next sublist is written to a free row in
+       phase 1, as position 2
 
-Pending rows
-------------
+Flop splits write in phase 1, which they leave free because they read no
+row. When next splits in the slot in which the head empties, the lower part
+moves into the head, the upper part stays in next, and nothing is written or
+prefetched.
 
-A row with a write still pending (the upper half of a split, a merge in
-progress) is held in flops. Each SRAM read compares its row with the pending
-rows and takes the pending data. An insert that takes pending data either
-updates the pending entry or cancels the pending write, so a delayed write
-never overwrites a newer insert. A maintenance read of the row that the same
-slot's insert is writing takes the insert's new row, and cancels that write
-only when the maintenance moves the data to another row.
+Refill
+------
 
-Maintenance requests wait in a queue of **TBD** entries (depth and its
-derivation from the partition RTL).
+When a dequeue takes the last entry of the head, next moves into the head in
+the same cycle, and at the end of phase 2 every position moves down by one.
+In phase 2 the row of position 2 is read (the prefetch) and returned to the
+free-row list. The row reaches the read register at the end of phase 0 of the
+next slot and is loaded into next in phase 1. An insert into next or a head
+split in that phase 1 takes the row straight from the read register.
+
+When the slot's own insert rewrites the row of position 2, the prefetch does
+not read it. Next takes the insert's new row in phase 0 of the next slot, and
+the insert's write is cancelled. When that insert split the row with its
+upper part in a free row, next takes the lower part and the upper part is
+still written.
+
+After a refill the head holds at least 8 entries, so it empties at most once
+in 8 slots and the prefetch is needed at most that often. Phase 2 carries only
+the prefetch, so no request waits for the sublist store and there is no
+maintenance queue. The head therefore does not run dry at one extract per
+slot while the partition holds entries.
 
 Capacity
 --------
 
-The guaranteed capacity is 8 x SUBLISTS descriptors, 512 at 64 sublists. The
-derivation rests on one invariant: each position other than the head holds
-at least 8 entries. A position is created only by a split (8 and 9 entries)
-and gains entries by inserts. Two such positions can merge only when both
-hold 8, which gives a row of 16, and a position loses entries only as the
-head.
+The guaranteed capacity is 8 x SUBLISTS = 320 descriptors. The derivation
+rests on one invariant: each position other than the head holds at least 8
+entries. A position is created only by a split (8 and 9 entries), gains
+entries by inserts, and loses entries only as the head. Next and position 2
+move down unchanged.
 
-Take N descriptors in P positions, with N at most 511 before an insert that
-splits. If the full sublist is not the head, the other P - 2 positions hold
-at least 8 each and the head at least 1, so 17 + 8 (P - 2) <= 511 and P is
-at most 63. If the full sublist is the head, 16 + 8 (P - 1) <= 511 and P is
-at most 62. A split adds one position, so at most 64 positions are needed.
-For any SUBLISTS the same sums give at most SUBLISTS positions. Merges are
-not needed for this bound, so a merge that is late or abandoned costs no
-capacity.
+Take N descriptors in P positions before an insert that splits. The port
+accepts a descriptor only while its occupancy is below 320, so N is at most
+319. If the full sublist
+is not the head, the other P - 2 positions hold at least 8 each and the head
+at least 1, so 17 + 8 (P - 2) <= 319 and P is at most 39. If the full sublist
+is the head, 16 + 8 (P - 1) <= 319 and P is at most 38. A split adds one
+position, so at most 40 positions are needed, and the same sums give at most
+SUBLISTS positions for any SUBLISTS.
 
-Positions 2 and up use SRAM rows, at most SUBLISTS - 2 = 62 of the 64 rows.
-The two remaining rows cover a row whose release lags its position, as after
-a prefetch read or before a merge write. in_ready therefore never falls for
-want of a free row below 8 x SUBLISTS descriptors. It falls when the port's
-occupancy reaches that capacity.
+Positions 2 and up use one row each, at most SUBLISTS - 2 = 38 of the 64
+rows, and a row is released in the cycle in which its position leaves the
+sublist store. A split therefore always finds a free row and a free position,
+and in_ready never falls for want of either. It falls when the port's
+occupancy reaches 320.
+
+Merges
+------
+
+Sparse neighbours are not merged. The capacity above holds without merges,
+because every position but the head keeps at least 8 entries. A merge would
+only free positions beyond the guaranteed capacity, which in_ready never
+lets the port use. This departs from the Requirements, section Function
+("sparse neighbors merge"), and stands as an open deviation.
+
+Busy and clock
+--------------
+
+The partition's busy output is registered from ins_valid, an insert in
+phase 1, and deq_valid. The slice must keep the partition clock running for
+the edge that ends the ins_valid or deq_valid cycle and for the edge after
+it. busy keeps the root gate open for the rest of the slot.
 
 Control
 =======
@@ -503,10 +624,38 @@ request crosses to core_clk through registers with a toggle handshake, and
 the response returns by a toggle handshake. Both clocks are timed together,
 so the hand-off is an ordinary timed path without synchronizers. The request
 travels a register ring with one stage for each slice hop to the owner of the
-address (the global registers or slice p). Each request carries a 4-bit
-sequence tag, and a response whose tag does not match the outstanding request
-is dropped. The slave itself answers unaligned addresses, addresses outside
-the register map and partial write strobes, without a ring access.
+address (the global registers or slice p). The slave itself answers unaligned
+addresses, addresses outside the register map and partial write strobes,
+without a ring access.
+
+Each request carries a 4-bit sequence tag, which counts up by one for each
+request. The first request after a core reset carries tag 1, and the response
+registers reset to tag 0, so a response left over from before the reset
+never matches. A response whose tag does not match the outstanding request is
+dropped.
+
+.. list-table:: Access latency, core_clk cycles from the AXI handshake edge that completes the request
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - request on the core side of the hand-off
+     - 2
+   * - request injected into the ring
+     - 4
+   * - reg_req_valid at slice p
+     - 5 + p
+   * - axi_bvalid or axi_rvalid, global register
+     - 10
+   * - axi_bvalid or axi_rvalid, slice p answering L cycles after
+       reg_req_valid
+     - 2 floor((7 + 2p + L) / 2) + 4
+   * - axi_bvalid or axi_rvalid, port register (L = 1)
+     - 12, 14, 16, 18 for ports 0 to 3
+
+A flow-table access waits for the first phase 2 of its slice and takes the
+slot that follows, and its slice answers 7 cycles after that slot's phase 0.
 
 Clocks, resets and modes
 ========================
@@ -558,18 +707,25 @@ Resets
 ------
 
 core_rst_n and axi_rst_n are synchronous, active-low resets of their own
-domains. Each is registered at the west edge in its domain. The core reset is
-pipelined to each slice, and each slice registers the reset of its
-partition. ASAP7 scan flops have no asynchronous reset, so each flop has a
-synchronous reset or none, which also keeps all flops scannable.
+domains. core_rst_n is registered once at the west edge. The control unit
+takes one more stage, and slice p takes p + 1 more, one for each slice hop.
+Each slice registers the reset of its partition once more. axi_rst_n passes
+two axi_clk stages, and the AXI side sees the core reset through one axi_clk
+register after the west-edge stage. ASAP7 scan flops have no asynchronous
+reset, so each flop has a synchronous reset or none, which also keeps all
+flops scannable.
+
+test_mode and scan_en fan out to the slices without registers. A pipeline
+flop would sit on a scan chain and change them while shifting.
 
 A core reset alone resets everything on core_clk: the queues, counters, port
 enables, virtual times and error injection. The request and response toggles
-and the sequence tag reset with the core reset on both sides, and the AXI
-side sees the core reset through one register stage on axi_clk. An access in
+and the sequence tag reset with the core reset on both sides. An access in
 flight is then answered with SLVERR by the AXI side, and the slices, being in
 reset, never answer it. After the core reset the reset sweep runs, and the
-ports and the slave wait for it.
+ports and the slave wait for it. The minimum pulse of 8 core_clk cycles is
+needed because the AXI side must see the core reset before the core side
+leaves it.
 
 An AXI reset alone returns the slave to idle. A write whose address and data
 were not both received is dropped. A request already sent to the core
@@ -577,37 +733,43 @@ completes there, but its response is discarded. The slave keeps the toggles
 and the tag through an AXI reset and waits for the outstanding response
 before it takes a new access. The core registers keep their values.
 
-The observable outcome of each reset, and the minimum pulse widths, are given
-in the Interface manual, section Resets.
+The observable outcome of each reset, the pipeline depths and the minimum
+pulse widths are given in the Interface manual, section Resets.
 
 Test
 ====
 
-All flops are scan flops (SDFHx1_ASAP7_75t_R, which has only an inverted
-output, so data alternate in polarity along a chain). Chains hold at most
-about 500 flops of one clock domain. The scan ports are fixed in the RTL, with
-scan_out tied low there, and the flow stitches the chains.
+All flops are scan flops. After synthesis the flow replaces each flop with an
+SDFHx1 of the same threshold flavour. This cell has only an inverted output,
+so data alternate in polarity along a chain. Chains hold at most 500 flops of
+one clock domain. The scan ports are fixed in the RTL, with scan_out tied low
+there, and the flow stitches the chains in bands from south to north, each
+chain running east and back west so that both ends lie near the west edge.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 26 24 18 32
+   :widths: 24 26 14 16 20
 
    * - Chains
      - Ports
      - Clock
+     - Flops
      - Flops a chain
    * - partition p, 16 chains
      - scan_in[16p+15:16p], scan_out[16p+15:16p]
      - core_clk
-     - **TBD**: stitched netlist (at most about 500)
+     - 2,902
+     - **TBD**: stitched netlist
    * - top, 10 chains
      - scan_in[73:64], scan_out[73:64]
      - core_clk
-     - **TBD**: stitched netlist (at most about 500)
+     - about 3,200
+     - **TBD**: stitched netlist
    * - top, 2 chains
      - scan_in[75:74], scan_out[75:74]
      - axi_clk
-     - **TBD**: stitched netlist (at most about 500)
+     - 161
+     - **TBD**: stitched netlist
 
 The scan rules follow Maxwell, "Design for Testability: Tunnelling Through
 the Test Wall", section 6 (Scan Design), rules 2, 8 and 9:
@@ -625,19 +787,40 @@ Power
 =====
 
 Clocks are gated at two levels. Each partition has a root gate in its slice.
-Its enable is a register in the same slice, and is high while the partition
-reset is active, the partition reports busy, an insert for the port is in the
-rank ALU pipeline, or a dequeue is pending or in flight. A port disable
-lowers in_ready and deq_req_ready only, so the gate closes once the slice has
-drained. Below the root gates, register groups have gates inferred in
-synthesis, and their enables include the synchronous reset so that a reset
-always reaches them. At least 92% of flops sit behind a gate.
+Its enable is a register in the same slice and is high while the partition
+reset is active, the partition reports busy, a packet is in either stage of
+the rank ALU or at ins_valid, or a dequeue is accepted, in flight or being
+returned. A port disable lowers in_ready and deq_req_ready only, so the gate
+closes once the slice has drained. Below the root gates, register groups
+have gates inferred in synthesis, and their enables include the synchronous
+reset so that a reset always reaches them.
 
-A flow table is enabled only by an operation (read in phase 0, write in phase
-2), by the tag sweep in slots with a dequeue, and by the reset sweep. A
-sublist store is enabled only by inserts beyond position 1 and by
-maintenance. At idle no SRAM enable is asserted, and with one port active
-only that port's three macros are enabled.
+A flow table is enabled only by an operation (read in phase 0, write in
+phase 2), by the tag sweep in slots with a dequeue, and by the reset sweep. A
+sublist store is enabled only by inserts beyond position 1, by split writes
+and by the prefetch. At idle no SRAM enable is asserted, and with one port
+active only that port's three macros are enabled.
+
+.. list-table:: Clock gating
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Flops
+     - Clock gates
+     - Flops gated
+   * - slice (each of four)
+     - 684
+     - 22 (2 in the RTL, 20 inferred)
+     - 96.8%
+   * - partition
+     - 2,902
+     - **TBD**: synthesis
+     - **TBD**: synthesis
+   * - whole block (target at least 92%)
+     -
+     -
+     - **TBD**: final netlist
 
 .. list-table:: Power targets (standard cells, SS, 0.63 V, 100 C)
    :header-rows: 1
@@ -658,21 +841,22 @@ only that port's three macros are enabled.
 
 Macro power is taken as 2.0 mW per fakeram7_64x256 and 3.5 mW per
 fakeram7_2048x39 at full enable, scaled by the enable duty that the workload
-shows. These figures are estimates. At full load a flow table is enabled in
-every cycle (read, sweep, write), which gives 14 mW for the four, and the
-eight sublist macros add at most 16 mW. The fakeram Liberty charges 1.345 pJ
-on each clock edge (2.4 mW at 892.9 MHz while the clock runs), which would
-count the macros twice. Power runs therefore read a run-time copy of that view
-with its internal power removed and add the duty-scaled figure as macro power.
+shows. These figures are estimates. With every cycle enabled the four flow
+tables would draw 14 mW and the eight sublist macros 16 mW, which bounds the
+macro power. The fakeram Liberty charges 1.345 pJ on each clock edge (2.4 mW
+at 892.9 MHz while the clock runs), which would count the macros twice.
+Power runs therefore read a run-time copy of that view with its internal
+power removed and add the duty-scaled figure as macro power.
 
 Floorplan
 =========
 
 The outline is 5:1, with its long edges facing the packet buffer (south) and
 the egress pipeline (north). Its height is set by the flow-table macro, which
-is 20.33 x 166.6 um and is placed in R0 or MY only. With about 4.7 um above
-and below it for edge rows and pin access, the height is about 176 um, and
-the width is 5 x 176 = 880 um. The outline is fixed at RTL freeze.
+is 20.33 x 166.6 um and is placed in R0 or MY only. With 4.72 um above and
+below it for edge rows and pin access, the height is 176.04 um, and the width
+is 5 x 176.04 = 880.20 um. The core lies 2.16 um inside the die. The outline
+is fixed at RTL freeze.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -683,60 +867,124 @@ the width is 5 x 176 = 880 um. The outline is fixed at RTL freeze.
      - Height (um)
      - Area (um2)
    * - die
-     - 880
-     - 176
-     - 154,880
+     - 880.20
+     - 176.04
+     - 154,950
    * - fakeram7_2048x39 (x4)
      - 20.33
      - 166.6
      - 13,548
    * - partition (x4)
-     - 135
-     - 85
-     - 45,900
-   * - final outline
-     - **TBD**: floorplan
-     - **TBD**: floorplan
-     -
+     - 136.08
+     - 92.88
+     - 50,556
 
 From west to east lie the control region (AXI slave, resets, test entry,
-clock entry) and four slices at an even pitch of about 200 um, which leaves
-about 80 um for the control region. A slice holds its flow table in MY with
-its pins facing east, the rank ALU in a column beside those pins, and its
-partition east of the ALU against the north edge. The port's intake pins are
-on the south edge under the ALU column and its dequeue pins on the north edge
-over the partition. Channels between partitions and macros are at most 12 um.
+clock entry), 60 um wide, and four slices at an even pitch of 203.97 um. A
+slice holds its flow table in MY at its west side, centred in height, with its
+pins facing east. The rank ALU lies in the column beside those pins, and the
+partition in R0 in the slice's north-east corner. Between a partition and
+the next slice's flow table is a channel of 11.52 um, and between a partition
+and the north core edge a strip of 6.48 um. The port's intake pins are on
+the south edge between the flow table's keep-out and the partition, and its
+dequeue pins on the north edge over the partition. Pins are on M4 and M5, and
+4 um in front of each flow table's pin edge is kept free of cells.
 
 Partition area
 --------------
 
-Utilization is cell and macro area over the core area. A partition is about
-135 x 85 um (11,475 um2) at 54% when placement starts, which leaves room for
-6,197 um2 of cells and macros. The two fakeram7_64x256 (33.25 x 46.8 um each)
-take 3,112 um2, so the 23,000 cells may take about 3,085 um2, or 0.134 um2 a
-cell. This cell size is an estimate and is checked at the first synthesis.
+Utilization is cell and macro area over the core area. The partition die is
+136.08 x 92.88 um with the core 1.08 um inside it, so the core is 133.92 x
+90.72 um (12,149 um2). At the 54% at which placement starts this leaves room
+for 6,561 um2 of cells and macros. The two fakeram7_64x256 (33.25 x 46.8 um
+each) take 3,112 um2, so the 27,809 cells of the first synthesis may take
+about 3,449 um2, or 0.124 um2 a cell. The floorplan check holds the placed
+utilization between 50% and 60%.
 
-The two macros face each other, the west one in MY and the east one in R0,
-with the sublist datapath between them. Their 66.5 um leave 68.5 um between
-them. Each macro has 256 read pins and 256 write pins on every M4 track of
-its pin edge (48 nm pitch), so each group spans 12.3 um, and 10 um in front of
-each group is kept free of cells for the fan-out. That leaves 48.5 um for the
-datapath. The minima array and the head lie toward the north edge, the insert
-pins on the south edge and the dequeue pins on the north edge.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
 
-Partitions route on M1 to M6. The top routes on M1 to M7. M8 and M9 carry
-power only.
+   * - Item
+     - Value
+   * - cell area after synthesis
+     - **TBD**: synthesis report
+   * - utilization at placement
+     - **TBD**: floorplan check
+
+The two macros stand on the south edge of the core and face each other, the
+west one in MY and the east one in R0, with the sublist datapath between
+them. Their 66.5 um leave 67.42 um between them. Each macro has 256 read
+pins and 256 write pins on every M4 track of its pin edge (48 nm pitch), so
+each group spans 12.3 um, and 10 um in front of each group is kept free of
+cells for the fan-out. That leaves 47.42 um for the datapath, and the
+macros keep a halo of 2.16 um. The insert pins (slot_phase, ins_valid,
+ins_rank, ins_ptr) lie on the south edge and the dequeue pins (deq_valid,
+deq_ptr_valid, deq_ptr, deq_rank) on the north edge, both between the two
+keep-outs. Clock, reset, busy, test and scan pins lie on the west edge above
+the west macro.
+
+Partitions route signals on M2 to M6 and clocks on M4 to M6. The top routes
+signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only.
 
 Power grid and bumps
 ====================
 
 Bumps lie on a 50 um grid over the whole block, in rows that alternate
 between VDD and VSS. The 176 um height holds four rows, so each rail has two
-rows across the short side, 100 um apart. M9 and M8 straps run under the
-bumps, M7 straps run over the whole block, and the partitions' grids end on
-M6 with their supply pins there. A partition has M1 and M2 rails and M5 and M6
-straps that leave at least 80% of those tracks to the sublist buses. Macro
-grids join each SRAM's M4 supply pins with M5 straps.
+rows across the short side, 100 um apart. M8 straps run under the bump rows
+and M9 straps alternate every 25 um, so each bump lands on an M8 and an M9
+strap of its own net. M7 straps run over the whole block, and the
+partitions' grids end on M6 with their supply pins there. Macro grids join
+each SRAM's M4 supply pins to the M5 straps.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 20 12 16 20 32
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Notes
+   * - both
+     - M1, M2
+     - 0.018
+     - cell row
+     - rails on the standard-cell rows
+   * - pifo_partition
+     - M5
+     - 0.12
+     - 5.4
+     - a pair takes 8 of 112 tracks
+   * - pifo_partition
+     - M6
+     - 0.288
+     - 5.4
+     - a pair takes 12 of 84 tracks, supply pins
+   * - pifo_top
+     - M5, M6
+     - 0.12, 0.288
+     - 10.8
+     -
+   * - pifo_top
+     - M7
+     - 0.544
+     - 10.8
+     - joins the partitions' M6 pins
+   * - pifo_top
+     - M8
+     - 1.6
+     - 100
+     - one strap under each bump row
+   * - pifo_top
+     - M9
+     - 1.6
+     - 50
+     - rails alternate every 25 um
+
+A partition's straps thus leave 93% of M5 and 86% of M6 to the sublist
+buses, above the 80% required.
 
 Static IR drop is limited to 3% of the supply at 1.25 times full-load power.
 Drop scales with power, so the limit at full load is 3% / 1.25 = 2.4%, measured
@@ -764,7 +1012,8 @@ and bumps.
      - 15.1 mV
      -
 
-The straps are sized from a drop run at placement.
+The strap widths above are the first sizing and are checked by a drop run
+at placement.
 
 Timing budgets
 ==============
@@ -815,45 +1064,128 @@ The partition's inputs come from registers in its slice, and its outputs go
 to registers in its slice, so each budget is a register's clock to output, or
 its setup, plus 10 to 40 um of wire and a buffer. At SS a slice flop gives
 about 86 ps from clock to output and a BUFx2 about 37 ps, and the wire adds
-about 5 ps. At FF the flop alone gives about 40 ps. The outputs are
-registered, so the partition needs little of the cycle after its output
-registers, and the spare time is given to the top, where deq_rank feeds the
-virtual-time compare. Budgets count from the mean clock arrival at the
-registers (1.1199 ns period, 10 ns in shift).
+about 5 ps. At FF the flop alone gives about 40 ps. Budgets count from the
+mean clock arrival at the registers (1.1199 ns period, 10 ns in shift).
 
-.. list-table:: Partition port budgets
+.. list-table:: Partition port budgets (max / min)
    :header-rows: 1
-   :widths: 26 24 18 32
+   :widths: 28 18 26 28
 
    * - Ports
-     - Derived (max / min)
-     - Flow value
+     - Derived
+     - Constraints (func and capture, shift)
      - Basis
-   * - ins_valid, ins_rank, ins_ptr, deq_valid, slot_phase, core_rst_n
+   * - ins_valid, ins_rank, ins_ptr, slot_phase, deq_valid
      - input 150 / 35 ps
-     - **TBD**
+     - 400 / 50 ps, 5,000 / 50 ps
      - slice register, buffer, 10 to 40 um, 5% derate
    * - deq_ptr_valid, deq_ptr
      - output 500 / 0 ps
-     - **TBD**
+     - 400 / 0 ps, 5,000 / 0 ps
      - north port register in the slice
    * - deq_rank
      - output 500 / 0 ps
-     - **TBD**
+     - 400 / 0 ps, 5,000 / 0 ps
      - virtual-time compare (about 250 ps at SS, estimate) and register in
        the slice
    * - busy
      - output 500 / 0 ps
-     - **TBD**
+     - 400 / 0 ps, 5,000 / 0 ps
      - root gate enable register in the slice
+   * - core_rst_n
+     - input 150 / 35 ps
+     - 560 / 50 ps, 5,000 / 50 ps
+     - partition reset register in the slice
    * - test_mode, scan_en
      - input 560 / 50 ps
-     - **TBD**
+     - 560 / 50 ps, 5,800 / 50 ps
      - constant in each mode (case analysis)
-   * - scan_in, scan_out (shift)
-     - input and output 5.5 ns / 0
-     - **TBD**
+   * - scan_in, scan_out
+     - 5.5 ns / 0 in shift
+     - 560 / 50 ps (scan_out 560 / 0), 5,800 / 50 ps (scan_out 5,800 / 0)
      - 5 ns at the top pins and up to 0.5 ns across the top
+
+The constraints are stricter than the derivation on the inputs, which leaves
+the partition less time, and keep 400 ps outside for the outputs, which
+still covers the virtual-time compare. The minimum input delay of 50 ps lies
+above the derived 35 ps, so hold at those inputs rests on the flat timing
+across the hierarchy. The scan ports allow 0.8 ns of wire across the top,
+0.3 ns more than derived.
+
+Verification
+============
+
+The self-checking testbench (pifo_tb) drives pifo_top at its ports and
+checks the pointers, the AXI responses and the register reads against a
+reference model (pifo_model). It clocks axi_clk at half of core_clk, 40 ps
+late, and the registers run varies the lag between 5 and 100 ps from access
+to access. A partition unit testbench (part_unit_tb) drives pifo_partition
+alone with directed split, refill and spill cases and with fills to capacity
+in adversarial rank orders. It is not one of the sign-off runs.
+
+.. list-table:: Testbench runs (test=NAME)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - workload
+     - all four ports at full rate with random ranks, exact order against
+       the model, figures cycles_per_packet and dequeue_latency, power
+       window (sustained_start_ns to sustained_end_ns)
+   * - idle
+     - ports enabled, no traffic, power window (idle_start_ns to
+       idle_end_ns)
+   * - one_port
+     - port 0 at full rate and the others idle, power window
+       (one_port_start_ns to one_port_end_ns)
+   * - core_reset
+     - core reset in mid-traffic with an AXI read and an AXI write in
+       flight, access in the first cycle after the sweep
+   * - axi_reset
+     - AXI reset with a write, a read, an address alone and data alone in
+       flight, access in the first cycle after each reset
+   * - port_enable
+     - port disable with dequeues in flight, drain of a disabled port,
+       quick enable toggles under traffic
+   * - ecc
+     - single and double errors met by packets, AXI reads and a cost write,
+       injection indices above 38
+   * - rank_wrap
+     - virtual time across two wraps of 2^16 with a backlogged costly flow,
+       idle flows that return after vt has moved more than 2^15
+   * - queue_full
+     - two ports filled to 320 in rank orders that split rows and insert
+       next to a split, then drained and refilled near the head
+   * - axi_weight
+     - cost writes and flow reads under back-to-back packets of the flow
+   * - small_packets
+     - flows of 64-byte packets at small costs beside a costly flow queued a
+       few ranks ahead
+   * - registers
+     - register map, responses and their precedence, a write and a read
+       arriving together
+
+The testbench cannot see the SRAM enables and their duty, which the power
+scripts measure. It also cannot see that the slave holds its ready outputs
+after an AXI reset until the old response has returned. It checks the raw
+read data of a double-error read only to differ from the true word in at most
+two bits.
+
+.. list-table:: Results on the RTL
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Result
+   * - all twelve runs
+     - pass (about 25 s together)
+   * - cycles_per_packet (workload)
+     - 3
+   * - dequeue_latency (workload)
+     - 3
+   * - gate-level runs, coverage, mutants
+     - **TBD**: sign-off runs
 
 Sign-off
 ========
@@ -878,30 +1210,41 @@ top's workload run.
 
 .. list-table:: Targets
    :header-rows: 1
-   :widths: 55 45
+   :widths: 44 30 26
 
    * - Target
      - Limit
-   * - setup and hold, every mode (SS; hold also FF), 5% OCV
+     - Result
+   * - setup and hold in every mode at SS, hold also at FF, 5% OCV
      - closed
+     - **TBD**: routed database
    * - cycles between accepted operations at each port, full load
      - 3 (bench figure cycles_per_packet)
+     - 3 (RTL)
    * - dequeue latency, request to pointer at the north edge
      - at most 6 cycles (bench figure dequeue_latency)
+     - 3 (RTL)
    * - SLVT share of cells
      - at most 28%
+     - **TBD**: final netlist
    * - flops behind clock gates
      - at least 92%
+     - **TBD**: final netlist
    * - idle standard-cell power
      - at most 15% of full load
+     - **TBD**: routed netlist
    * - one-port standard-cell power
      - at most 40% of full load
+     - **TBD**: routed netlist
    * - SRAM enables at idle
      - none asserted
+     - **TBD**: power scripts
    * - SRAM enables with one port active
      - only that port's macros
+     - **TBD**: power scripts
    * - static IR drop at full load
      - 2.0% at the top, 0.4% in a partition
+     - **TBD**: sign-off
 
 The project's own scripts cover what the signoff command does not measure:
 
