@@ -4,9 +4,9 @@ set_thread_count $::env(FLOW_THREADS)
 
 # the timing view would count the port driver into every arc, so it is
 # written from a copy of the constraints without set_driving_cell
-set views $::env(LEVEL_DIR)/abstract
+set views $::env(LEVEL_DIR)/views
 set source [open $::env(SDC)]
-set copy [open $views/views.sdc w]
+set copy [open $views/views_$::env(CORNER).sdc w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell *" $line]} {
     puts $copy $line
@@ -14,10 +14,13 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $copy
-read_sdc $views/views.sdc
+read_sdc $views/views_$::env(CORNER).sdc
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
-write_timing_model -library_name $::env(DESIGN) -cell_name $::env(DESIGN) $views/$::env(DESIGN).lib
+if {$::env(CORNER) eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
+}
+write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) -cell_name $::env(DESIGN) \
+  $views/$::env(DESIGN)_$::env(CORNER).lib

@@ -1,4 +1,5 @@
 import fnmatch
+import math
 import os
 import re
 import tomllib
@@ -27,23 +28,15 @@ def microns(value):
     return value / unit
 
 
-def snap(microns, pitch=track):
-    return round(int(microns / pitch + 1e-6) * pitch, 3)
+def snap(microns, up):
+    steps = microns / track
+    return round((math.ceil(steps - 1e-6) if up else math.floor(steps + 1e-6)) * track, 3)
 
 
-def place_macro(inst, orient, x, y):
+def place_macro(inst, orient, x, y, from_left=True, from_bottom=True):
     inst.setOrient(orient)
-    inst.setLocation(dbu(snap(x)), dbu(snap(y)))
+    inst.setLocation(dbu(snap(x, from_left)), dbu(snap(y, from_bottom)))
     inst.setPlacementStatus("FIRM")
-
-
-def pin_side(inst):
-    box = inst.getBBox()
-    for iterm in inst.getITerms():
-        if iterm.getSigType() == "SIGNAL":
-            pin = iterm.getBBox()
-            return "west" if pin.xMin() - box.xMin() < box.xMax() - pin.xMax() else "east"
-    raise SystemExit(f"{inst.getName()} has no signal pins")
 
 
 def macros_of(master):
@@ -84,7 +77,7 @@ margin = settings["core_margin_um"]
 design.evalTclString(
     f"initialize_floorplan -site {settings['site']} -die_area {{0 0 {width} {height}}}"
     f" -core_area {{{margin} {margin} {width - margin} {height - margin}}}")
-design.evalTclString(f"source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl")
+design.evalTclString("source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl")
 
 core = block.getCoreArea()
 core_left, core_bottom = microns(core.xMin()), microns(core.yMin())
@@ -99,7 +92,7 @@ if settings["design"] == "pifo_partition":
     macro_width = microns(west.getMaster().getWidth())
     macro_height = microns(west.getMaster().getHeight())
     place_macro(west, "MY", core_left, core_bottom)
-    place_macro(east, "R0", core_right - macro_width, core_bottom)
+    place_macro(east, "R0", core_right - macro_width, core_bottom, from_left=False)
 
     datapath_left = microns(west.getBBox().xMax()) + keepout
     datapath_right = microns(east.getBBox().xMin()) - keepout
@@ -110,7 +103,6 @@ if settings["design"] == "pifo_partition":
 elif settings["design"] == "pifo_top":
     flow_tables = {slice_of(i): i for i in macros_of(settings["flow_table_macros"]["master"])}
     partitions = {slice_of(i): i for i in macros_of(settings["partitions"]["master"])}
-    table_width = microns(flow_tables[0].getMaster().getWidth())
     table_height = microns(flow_tables[0].getMaster().getHeight())
     partition_width = microns(partitions[0].getMaster().getWidth())
     partition_height = microns(partitions[0].getMaster().getHeight())
@@ -123,7 +115,7 @@ elif settings["design"] == "pifo_top":
         right = left + pitch - settings["partition_channel_um"]
         place_macro(flow_tables[port], "MY", left, core_bottom + (core_top - core_bottom - table_height) / 2)
         place_macro(partitions[port], "R0", right - partition_width,
-                    core_top - settings["dequeue_strip_um"] - partition_height)
+                    core_top - settings["dequeue_strip_um"] - partition_height, from_left=False, from_bottom=False)
 
         alu_left = microns(flow_tables[port].getBBox().xMax()) + keepout
         alu_right = microns(partitions[port].getBBox().xMin())

@@ -12,13 +12,15 @@ export FLOW_DIR FLOW_THREADS PLATFORM_DIR
 FLOW_RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODES := func shift capture
 
-# libraries, SS for mapping and placement
+# libraries, SS for mapping and placement, FF and TT for the partition views
 FLOW_LIB := $(FLOW_OUT)/lib
 VT_TAGS := L R
-LIB_GROUPS := AO_%VT_SS_nldm_211120 INVBUF_%VT_SS_nldm_220122 OA_%VT_SS_nldm_211120 SIMPLE_%VT_SS_nldm_211120
-SS_LIBERTY := $(foreach vt,$(VT_TAGS),\
-  $(foreach group,$(LIB_GROUPS),$(FLOW_LIB)/asap7sc7p5t_$(subst %,$(vt),$(group)).lib) \
-  $(FLOW_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+corner_liberty = $(foreach vt,$(VT_TAGS),\
+  $(foreach group,AO_%_$(1)_nldm_211120 INVBUF_%_$(1)_nldm_220122 OA_%_$(1)_nldm_211120 SIMPLE_%_$(1)_nldm_211120 SEQ_%_$(1)_nldm_220123,\
+    $(FLOW_LIB)/asap7sc7p5t_$(subst %,$(vt)VT,$(group)).lib))
+SS_LIBERTY := $(call corner_liberty,SS)
+FF_LIBERTY := $(call corner_liberty,FF)
+TT_LIBERTY := $(call corner_liberty,TT)
 DFF_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -41,8 +43,9 @@ export PLACE_DENSITY := 0.60
 
 PARTITION_OUT := $(FLOW_OUT)/pifo_partition
 TOP_OUT := $(FLOW_OUT)/pifo_top
-ABSTRACT_LEF := $(PARTITION_OUT)/abstract/pifo_partition.lef
-ABSTRACT_LIB := $(PARTITION_OUT)/abstract/pifo_partition.lib
+ABSTRACT_LEF := $(PARTITION_OUT)/views/pifo_partition.lef
+ABSTRACT_LIB := $(PARTITION_OUT)/views/pifo_partition_ss.lib
+PARTITION_VIEWS := $(ABSTRACT_LEF) $(foreach corner,ss ff tt,$(PARTITION_OUT)/views/pifo_partition_$(corner).lib)
 
 pifo_partition_FLATTEN := 1
 pifo_partition_BLACKBOXES :=
@@ -62,8 +65,8 @@ pifo_top_SIGNAL_LAYERS := M2-M7
 pifo_top_CLOCK_LAYERS := M4-M7
 pifo_top_IMAGE_HEIGHT := 400
 
-# content checksum of the prerequisites and settings: the file changes only
-# when they do, so stages rerun on new content and not on new dates
+# the checksum file is rewritten only when the inputs or settings change, so a
+# stage reruns on new content and not on new dates
 define checksum
 	@mkdir -p $(@D)
 	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
@@ -79,8 +82,8 @@ $(FLOW_LIB)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 	gunzip -c $< > $@
 
 # OpenSTA reads the condition on the clock gates' falling-only arc as disabling
-# the default arc, so a gate held open by test_mode would pass no rising edge and
-# leave its registers untimed in the test modes; the copy drops that condition
+# the default arc, so a gate held open by test_mode passes no rising edge and its
+# registers go untimed in the test modes. The copy drops that condition.
 $(FLOW_LIB)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	awk '!(previous ~ /combinational_fall;/ && /when : "\(ENA\) \+ \(!ENA \* SE\)";/) { print } { previous = $$0 }' $< > $@
@@ -182,20 +185,24 @@ endef
 $(eval $(call level_rules,pifo_partition,partition))
 $(eval $(call level_rules,pifo_top,top))
 
-# partition abstract for the top, one corner per session
-$(PARTITION_OUT)/abstract.hash: FORCE $(PARTITION_OUT)/placed.odb
+# partition views for the top, one corner per session
+$(PARTITION_OUT)/views.hash: FORCE $(PARTITION_OUT)/placed.odb | $(FF_LIBERTY) $(TT_LIBERTY)
 	$(call checksum,$(PARTITION_OUT)/placed.odb $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/constraints/pifo_partition_func.sdc)
 
-$(ABSTRACT_LEF) $(ABSTRACT_LIB) &: $(PARTITION_OUT)/abstract.hash
-	@mkdir -p $(PARTITION_OUT)/abstract
-	@echo "pifo_partition: abstract"
-	@$(pifo_partition_ENV) SDC=$(FLOW_DIR)/constraints/pifo_partition_func.sdc \
-	  $(OPENROAD) -log $(PARTITION_OUT)/abstract.log $(FLOW_DIR)/abstract.tcl
+$(PARTITION_VIEWS) &: $(PARTITION_OUT)/views.hash
+	@mkdir -p $(PARTITION_OUT)/views
+	@echo "pifo_partition: views"
+	@for corner in ss ff tt; do \
+	  case $$corner in ss) liberty="$(SS_LIBERTY)";; ff) liberty="$(FF_LIBERTY)";; tt) liberty="$(TT_LIBERTY)";; esac; \
+	  $(pifo_partition_ENV) LIBERTY="$$liberty $(pifo_partition_RAM_LIBS)" CORNER=$$corner \
+	    SDC=$(FLOW_DIR)/constraints/pifo_partition_func.sdc \
+	    $(OPENROAD) -log $(PARTITION_OUT)/views_$$corner.log $(FLOW_DIR)/abstract.tcl > /dev/null || exit 1; \
+	done
 
 synth-partition: $(PARTITION_OUT)/synth.v
 floorplan-partition: $(PARTITION_OUT)/pdn.odb
 place-partition: $(PARTITION_OUT)/placed.odb $(pifo_partition_REPORTS)
-abstract-partition: $(ABSTRACT_LEF) $(ABSTRACT_LIB)
+abstract-partition: $(PARTITION_VIEWS)
 
 $(TOP_OUT)/scan.hash: $(ABSTRACT_LEF) $(ABSTRACT_LIB)
 synth-top: $(TOP_OUT)/synth.v

@@ -3,6 +3,7 @@ import pya
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.produce_special_routing = False
 
 view = pya.LayoutView()
 view.load_layout(layout, options, True)

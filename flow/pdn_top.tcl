@@ -13,8 +13,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 
-# bump rows 50 um apart alternate VDD and VSS; M8 runs under each row and M9
-# alternates every 25 um, so each bump lands on an M9 and an M8 strap of its own net
+# bump rows 50 um apart alternate between the nets. M8 runs under each row and M9
+# alternates every 25 um, so each bump lands on M8 and M9 straps of its own net.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 48.4 -pitch 100 -offset 10.06
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.14
 

@@ -21,9 +21,8 @@ db = tech.getDB()
 scan_enable = block.findBTerm("scan_en").getNet()
 test_mode = block.findBTerm("test_mode").getNet()
 
-# flops to scan flops
 # scan_replace crashes on this kit, so each DFFHQNx1 is rebuilt as an SDFHx1
-# of the same name and threshold flavor, with SE on scan_en.
+# of the same name and threshold flavor, with SE on scan_en
 swapped = 0
 for inst in list(block.getInsts()):
     master = inst.getMaster()
@@ -56,9 +55,9 @@ def tied_off(net):
     return not net.getBTerms() and all(name.startswith(("TIELO", "TIEHI")) for name in drivers)
 
 
-# clock gates open in test mode
-# synthesis tied the test enable of every inferred gate low; the gates that the
-# RTL instantiates already have theirs
+# synthesis tied the test enable of every inferred clock gate low. It goes to
+# test_mode so that the gates are open in test mode, and the gates that the RTL
+# instantiates keep their own.
 tied = 0
 for inst in block.getInsts():
     if not inst.getMaster().getName().startswith("ICG"):

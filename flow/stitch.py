@@ -50,11 +50,17 @@ for domain in settings["scan"]:
     first, last = domain["chains"]
     count = last - first + 1
 
-    # columns of equal size from west to east, each chain running south to north
-    members.sort(key=lambda inst: inst.getLocation())
+    # one band of equal size from south to north for each chain, which runs east
+    # along the lower half of its band and back west along the upper half, so
+    # that both of its ends lie near the scan pins on the west edge
+    members.sort(key=lambda inst: inst.getLocation()[::-1])
     size = -(-len(members) // count)
     for chain in range(count):
-        column = sorted(members[chain * size:(chain + 1) * size], key=lambda inst: inst.getLocation()[::-1])
+        band = members[chain * size:(chain + 1) * size]
+        half = len(band) // 2
+        outward = sorted(band[:half], key=lambda inst: inst.getLocation()[0])
+        back = sorted(band[half:], key=lambda inst: -inst.getLocation()[0])
+        column = outward + back
         index = first + chain
         previous = block.findBTerm(f"scan_in[{index}]").getNet()
         for inst in column:

@@ -28,3 +28,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# port budgets derived from the top's: slice registers feed the partition's
+# inputs and take its outputs, so each side of a boundary path gets its share
+[[timing.port]]
+name = "*"
+modes = ["func", "capture"]
+input_ns = [0.05, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.05, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func", "capture"]
+input_ns = [0.05, 0.56]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture"]
+input_ns = [0.05, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "capture"]
+input_ns = [0.05, 0.56]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.05, 5.8]
+output_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.05, 5.8]

@@ -39,3 +39,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[coverage.exclude]]
+module = "axi_slave"
+text = ["default: begin"]
+reason = "the state register leaves reset as IDLE and every transition names one of the six encoded states, so the two unused codes are never reached"
+
+[[coverage.exclude]]
+module = "flow_table"
+text = ["read_data <= test_mode ? write_data : ram_data;"]
+reason = "the read data bypass serves scan capture only, and every functional run holds test_mode at 0 as the interface requires outside test"
+
+[[coverage.exclude]]
+module = "rank_alu"
+text = ["if (clamp) begin"]
+reason = "a finish tag runs at most about capacity x 7 (2,240) rank units ahead of the virtual time, because each queued packet of a flow adds under 7, so the clamp at vtime + 0x7fff never fires"

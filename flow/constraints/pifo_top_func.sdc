@@ -75,3 +75,8 @@ set_input_delay {*}$axi_outside -max 560 $axi_scan_inputs
 set_input_delay {*}$axi_outside -min 50 $axi_scan_inputs
 set_output_delay {*}$axi_outside -max 560 $axi_scan_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_scan_outputs
+
+# scan_en is low in this mode, so every flop ignores its scan input. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+# nothing observes the scan outputs while scan_en is low. Hold stays checked.
+set_false_path -setup -to [get_ports scan_out*]
