@@ -2,6 +2,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 SIGNOFF := signoff
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 SIGNOFF_OUT := build/signoff
 
 include tb/tb.mk
