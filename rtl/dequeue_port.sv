@@ -22,10 +22,11 @@ module dequeue_port
 
   assign deq_accept = deq_req_valid && deq_req_ready;
 
-  // descriptors visible and not yet requested
+  // descriptors visible and not yet requested. a request is counted in the cycle
+  // after its handshake, still before deq_req_ready is decided in phase 2.
   always_ff @(posedge clk) begin
-    if (!rst_n || insert_commit || deq_accept) begin
-      unclaimed <= rst_n ? unclaimed + insert_commit - deq_accept : '0;
+    if (!rst_n || insert_commit || part_deq_valid) begin
+      unclaimed <= rst_n ? unclaimed + insert_commit - part_deq_valid : '0;
     end
   end
 

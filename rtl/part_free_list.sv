@@ -11,8 +11,14 @@ module part_free_list
   output logic [ROW_BITS-1:0] candidate
 );
 
+  localparam int GROUP = 8;
+  localparam int GROUPS = SRAM_ROWS / GROUP;
+  localparam int GROUP_BITS = $clog2(GROUP);
+
   logic [SRAM_ROWS-1:0] free_q;
   logic [ROW_BITS-1:0] lowest;
+  (* keep *) logic [GROUPS-1:0] group_any;
+  (* keep *) logic [GROUPS-1:0][GROUP_BITS-1:0] group_lowest;
   logic [SRAM_ROWS-1:0] free_d;
 
   always_comb begin
@@ -33,12 +39,25 @@ module part_free_list
     end
   end
 
-  // lowest free row, registered a cycle ahead of its use
+  // lowest free row, registered a cycle ahead of its use. the search runs in
+  // groups of eight with kept group results so that it does not become a 64-stage chain.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |free_q[g*GROUP +: GROUP];
+      group_lowest[g] = '0;
+      for (int i = GROUP - 1; i >= 0; i--) begin
+        if (free_q[g*GROUP+i]) begin
+          group_lowest[g] = GROUP_BITS'(i);
+        end
+      end
+    end
+  end
+
   always_comb begin
     lowest = '0;
-    for (int i = SRAM_ROWS - 1; i >= 0; i--) begin
-      if (free_q[i]) begin
-        lowest = ROW_BITS'(i);
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_any[g]) begin
+        lowest = {(ROW_BITS-GROUP_BITS)'(g), group_lowest[g]};
       end
     end
   end

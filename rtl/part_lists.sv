@@ -4,46 +4,38 @@ module part_lists
   localparam int ENTRY_BITS = RANK_BITS + PTR_BITS
 ) (
   input  logic                                       clk,
-  input  logic                                       insert_head,
-  input  logic                                       insert_next,
-  input  logic                                       split,
-  input  logic                                       dequeue,
-  input  logic                                       head_empty,
+  input  logic [SUBLIST_ENTRIES-1:0]                 head_insert,
+  input  logic [SUBLIST_ENTRIES-1:0]                 next_insert,
+  input  logic [SUBLIST_ENTRIES-1:0]                 flop_split,
+  input  logic [SUBLIST_ENTRIES-1:0]                 dequeue,
+  input  logic [SUBLIST_ENTRIES-1:0]                 head_empty,
+  input  logic                                       head_enable,
+  input  logic                                       next_enable,
   input  logic                                       load_next,
-  input  logic                                       loading,
-  input  logic [SUBLIST_ENTRIES-1:0][ENTRY_BITS-1:0] read_view,
   input  logic [SUBLIST_ENTRIES:0][ENTRY_BITS-1:0]   merged,
   input  logic [SUBLIST_ENTRIES-1:0][ENTRY_BITS-1:0] upper,
+  input  logic [SUBLIST_ENTRIES-1:0][ENTRY_BITS-1:0] prefetched,
   output logic [SUBLIST_ENTRIES-1:0][ENTRY_BITS-1:0] head,
-  output logic [SUBLIST_ENTRIES-1:0][ENTRY_BITS-1:0] next_view,
-  output logic [ENTRY_BITS-1:0]                      head_first
+  output logic [SUBLIST_ENTRIES-1:0][ENTRY_BITS-1:0] next
 );
 
-  logic [SUBLIST_ENTRIES-1:0][ENTRY_BITS-1:0] next_q;
-  logic [SUBLIST_ENTRIES:0][ENTRY_BITS-1:0] head_grown;
   logic [SUBLIST_ENTRIES-1:0][ENTRY_BITS-1:0] head_d;
   logic [SUBLIST_ENTRIES-1:0][ENTRY_BITS-1:0] next_d;
-  logic head_enable;
-  logic next_enable;
 
-  // a prefetched sublist is used straight from the read register in its first slot
-  assign next_view = loading ? read_view : next_q;
-
-  assign head_grown = insert_head ? merged : {head[SUBLIST_ENTRIES-1], head};
-  assign head_first = head_grown[0];
+  // every entry decodes its own selects from its own copies of the slot controls
 
   // head: insert, then pop, then refill from next when it runs empty
   always_comb begin
-    if (head_empty) begin
-      head_d = insert_next ? merged[SUBLIST_ENTRIES-1:0] : next_view;
-    end else if (dequeue) begin
-      head_d = head_grown[SUBLIST_ENTRIES:1];
-    end else begin
-      head_d = head_grown[SUBLIST_ENTRIES-1:0];
+    for (int i = 0; i < SUBLIST_ENTRIES; i++) begin
+      if (head_empty[i]) begin
+        head_d[i] = next_insert[i] ? merged[i] : next[i];
+      end else if (dequeue[i]) begin
+        head_d[i] = head_insert[i] ? merged[i+1] : head[(i + 1 < SUBLIST_ENTRIES) ? i + 1 : i];
+      end else begin
+        head_d[i] = merged[i];
+      end
     end
   end
-
-  assign head_enable = insert_head | dequeue;
 
   always_ff @(posedge clk) begin
     if (head_enable) begin
@@ -51,24 +43,24 @@ module part_lists
     end
   end
 
-  // next: insert, split halves, prefetch and bypass loads
+  // next: prefetch and bypass loads in phase 0, inserts and split halves in phase 2
   always_comb begin
-    if (load_next) begin
-      next_d = merged[SUBLIST_ENTRIES-1:0];
-    end else if (insert_next && !(split && head_empty)) begin
-      next_d = merged[SUBLIST_ENTRIES-1:0];
-    end else if ((insert_next || insert_head) && split) begin
-      next_d = upper;
-    end else begin
-      next_d = next_view;
+    for (int i = 0; i < SUBLIST_ENTRIES; i++) begin
+      if (load_next) begin
+        next_d[i] = merged[i];
+      end else if (!next_insert[i] && !head_insert[i]) begin
+        next_d[i] = prefetched[i];
+      end else if (next_insert[i] && !(flop_split[i] && head_empty[i])) begin
+        next_d[i] = merged[i];
+      end else begin
+        next_d[i] = upper[i];
+      end
     end
   end
 
-  assign next_enable = load_next | insert_next | (insert_head & split) | loading;
-
   always_ff @(posedge clk) begin
     if (next_enable) begin
-      next_q <= next_d;
+      next <= next_d;
     end
   end
 

@@ -8,6 +8,7 @@ module part_minima
   input  logic                                rst_n,
   input  logic                                compare,
   input  logic [RANK_BITS-1:0]                rank,
+  output logic                                before_next,
   output logic [SUBLISTS-1:0]                 at_or_below,
   output logic [SUBLISTS-1:0]                 valid,
   output logic [SUBLISTS-1:0][COUNT_BITS-1:0] count,
@@ -29,8 +30,10 @@ module part_minima
   localparam logic [COUNT_BITS-1:0] FULL = COUNT_BITS'(SUBLIST_ENTRIES);
 
   logic [RANK_BITS-1:0] minimum [SUBLISTS];
-  logic [SUBLISTS-1:1] not_above;
-  logic [SUBLISTS-1:1] at_or_below_q;
+  logic [SUBLISTS-1:1] rank_not_below;
+  logic [SUBLISTS-1:1] not_below_q;
+  logic compare_b;
+  logic [SUBLISTS-1:0] at_or_below_c;
 
   logic [SUBLISTS:0] after_valid;
   logic [COUNT_BITS-1:0] after_count [SUBLISTS+1];
@@ -67,27 +70,41 @@ module part_minima
       .earlier(below)
     );
 
-    assign not_above[i] = valid[i] & ~below;
+    assign rank_not_below[i] = ~below;
   end
+
+  // the compare goes straight into a register with no enable, reset or valid gating,
+  // because the rank arrives late in its cycle. valid cannot change before the insert
+  // uses the result in the next cycle, and a copy holds it for the update after that.
+  always_ff @(posedge clk) begin
+    not_below_q <= rank_not_below;
+  end
+
+  assign before_next = ~(valid[1] & rank_not_below[1]);
+  assign at_or_below = {valid[SUBLISTS-1:1] & not_below_q, 1'b1};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      at_or_below_q <= '0;
-    end else if (compare) begin
-      at_or_below_q <= not_above;
+      compare_b <= 1'b0;
+    end else begin
+      compare_b <= compare;
     end
   end
 
-  assign at_or_below = {at_or_below_q, 1'b1};
+  always_ff @(posedge clk) begin
+    if (compare_b) begin
+      at_or_below_c <= at_or_below;
+    end
+  end
 
   // insert step: the chosen position grows or splits, a split opens the next position
   always_comb begin
     for (int i = 0; i < SUBLISTS; i++) begin
-      beyond = (i + 1 < SUBLISTS) ? at_or_below[(i+1)%SUBLISTS] : 1'b0;
-      previous = (i > 0) ? at_or_below[(i+SUBLISTS-1)%SUBLISTS] : 1'b1;
-      chosen = insert & at_or_below[i] & ~beyond;
-      opened = insert & split & ~at_or_below[i] & previous;
-      moved = insert & split & ~at_or_below[i] & ~previous;
+      beyond = (i + 1 < SUBLISTS) ? at_or_below_c[(i+1)%SUBLISTS] : 1'b0;
+      previous = (i > 0) ? at_or_below_c[(i+SUBLISTS-1)%SUBLISTS] : 1'b1;
+      chosen = insert & at_or_below_c[i] & ~beyond;
+      opened = insert & split & ~at_or_below_c[i] & previous;
+      moved = insert & split & ~at_or_below_c[i] & ~previous;
 
       after_valid[i] = valid[i];
       after_count[i] = count[i];

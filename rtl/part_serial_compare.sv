@@ -11,10 +11,11 @@ module part_serial_compare
   localparam int GROUPS = (LOW + GROUP - 1) / GROUP;
 
   // the top bit of rank - other is the top bits' xor with the borrow out of the low bits.
-  // the borrow is built from kept 4-bit group results, because abc sees no input delay
-  // on ins_rank and would otherwise fold the compare into one ripple chain.
+  // the borrow is a two-level tree over kept 4-bit group results, because abc sees no
+  // input delay on ins_rank and would otherwise fold the compare into one ripple chain.
   (* keep *) logic [GROUPS-1:0] group_less;
   (* keep *) logic [GROUPS-1:1] group_equal;
+  (* keep *) logic [1:0] pair_less;
   logic borrow;
 
   always_comb begin
@@ -37,10 +38,9 @@ module part_serial_compare
   end
 
   always_comb begin
-    borrow = group_less[0];
-    for (int g = 1; g < GROUPS; g++) begin
-      borrow = group_less[g] | (group_equal[g] & borrow);
-    end
+    pair_less[0] = group_less[1] | (group_equal[1] & group_less[0]);
+    pair_less[1] = group_less[3] | (group_equal[3] & group_less[2]);
+    borrow = pair_less[1] | (group_equal[3] & group_equal[2] & pair_less[0]);
   end
 
   assign earlier = rank[LOW] ^ other[LOW] ^ borrow;

@@ -73,6 +73,7 @@ module pifo_slice
   logic [5:0] inject_second;
   logic in_accept;
   logic deq_accept;
+  logic in_taken;
   logic [RANK_BITS-1:0] vtime;
   logic op_single;
   logic op_double;
@@ -97,8 +98,8 @@ module pifo_slice
     .access_done(access_done),
     .access_rdata(access_rdata),
     .access_resp(access_resp),
-    .in_accept(in_accept),
-    .deq_accept(deq_accept),
+    .in_accept(in_taken),
+    .deq_accept(part_deq_valid),
     .vtime(vtime),
     .op_single(op_single),
     .op_double(op_double),
@@ -146,6 +147,15 @@ module pifo_slice
     .op_ptr(op_ptr),
     .op_cost(op_cost)
   );
+
+  // the counters take the handshakes a cycle late, which keeps the port inputs off their adders
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      in_taken <= 1'b0;
+    end else begin
+      in_taken <= in_accept;
+    end
+  end
 
   // rank ALU
   logic sweep_read;

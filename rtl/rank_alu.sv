@@ -65,14 +65,17 @@ module rank_alu
   assign sweep_phase = slot_phase == 2'd1;
   assign write_phase = slot_phase == 2'd2;
 
-  // virtual time
+  // virtual time. its upper bits plus one are registered with it, because synthesis would
+  // otherwise share one incrementer with the finish tag's behind the late use_vtime select.
   logic [RANK_BITS-1:0] advance;
+  logic [RANK_BITS-4:0] vtime_next;
 
   assign advance = part_deq_rank - vtime;
 
   always_ff @(posedge clk) begin
     if (!rst_n || (part_deq_ptr_valid && advance != '0 && !advance[RANK_BITS-1])) begin
       vtime <= rst_n ? part_deq_rank : '0;
+      vtime_next <= rst_n ? part_deq_rank[RANK_BITS-1:3] + 1'b1 : (RANK_BITS-3)'(1);
     end
   end
 
@@ -176,7 +179,6 @@ module rank_alu
   assign increment = shifted | SCALED_BITS'(shifted == '0);
 
   // upper rank bits plus one and the distance to the clamp, so the next stage adds only three bits
-  logic [RANK_BITS-4:0] vtime_next;
   logic [RANK_BITS-4:0] word_next;
   logic [RANK_BITS-4:0] start_next;
   logic start_near;
@@ -185,7 +187,6 @@ module rank_alu
   logic [RANK_BITS-1:0] start_limit;
   logic start_write;
 
-  assign vtime_next = vtime[RANK_BITS-1:3] + 1'b1;
   assign word_next = word[WORD_BITS-1:WORD_BITS-RANK_BITS+3] + 1'b1;
 
   always_ff @(posedge clk) begin

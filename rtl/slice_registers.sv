@@ -79,15 +79,28 @@ module slice_registers
   logic [31:0] inserted;
   logic [31:0] dequeued;
 
+  logic [31:0] inserted_next;
+  logic [31:0] dequeued_next;
+
+  wide_increment u_inserted_next (
+    .value(inserted),
+    .incremented(inserted_next)
+  );
+
+  wide_increment u_dequeued_next (
+    .value(dequeued),
+    .incremented(dequeued_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n || in_accept) begin
-      inserted <= rst_n ? inserted + 1'b1 : '0;
+      inserted <= rst_n ? inserted_next : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || deq_accept) begin
-      dequeued <= rst_n ? dequeued + 1'b1 : '0;
+      dequeued <= rst_n ? dequeued_next : '0;
     end
   end
 
@@ -102,16 +115,29 @@ module slice_registers
   logic [31:0] uncorrected;
   logic [FLOW_BITS:0] error_flow;
 
+  logic [31:0] corrected_next;
+  logic [31:0] uncorrected_next;
+
+  wide_increment u_corrected_next (
+    .value(corrected),
+    .incremented(corrected_next)
+  );
+
+  wide_increment u_uncorrected_next (
+    .value(uncorrected),
+    .incremented(uncorrected_next)
+  );
+
   // op_single comes in phase 0 and sweep_corrected in phase 1, so they never add up
   always_ff @(posedge clk) begin
     if (!rst_n || op_single || sweep_corrected) begin
-      corrected <= rst_n ? corrected + 1'b1 : '0;
+      corrected <= rst_n ? corrected_next : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || op_double) begin
-      uncorrected <= rst_n ? uncorrected + 1'b1 : '0;
+      uncorrected <= rst_n ? uncorrected_next : '0;
       error_flow <= rst_n ? {1'b1, op_error_flow} : '0;
     end
   end
