@@ -31,7 +31,8 @@ Plan review
      - serious
      - No read ever needs a bypass, because every split costs one write in
        the insert's own write cycle (phase 0 of the next slot), and a head
-       or next split writes its spilled half in the read cycle. Each write
+       or next split writes its spilled half in phase 2, a cycle that then
+       carries no prefetch. Each write
        is done before the next slot's read. A prefetch of the row that the
        same slot's insert rewrites takes the insert's new row and cancels
        that write.

@@ -139,7 +139,7 @@ as listed for any value, and the throughput does not depend on it.
      - 27,809
    * - partition flops
      -
-     - 2,902
+     - 3,212
    * - slice flops (each of four)
      -
      - 684
@@ -265,20 +265,24 @@ and each phase has one fixed use.
      - Sublist store
    * - 0
      - ins_valid, rank compared with every minimum and registered, the
-       previous slot's row insert placed
-     - write of the previous slot's row insert (cancelled when next takes
-       that row)
+       previous slot's stored-row insert merged (select only)
+     - write of the previous slot's stored-row insert (cancelled when next
+       takes that row)
    * - 1
-     - one-hot select, insert into the head or next, deq_valid and head
-       pop, next into the head when the head empties
-     - read of the selected row, or the spill write of a head or next split
+     - one-hot select, the new entry compared with every entry of the head
+       and next, deq_valid with the head's first entry registered to
+       deq_ptr and deq_rank
+     - read of the selected row
    * - 2
-     - split boundary of a row from the macro outputs, minima array update
-       at the end of the cycle, deq_ptr_valid, deq_ptr, deq_rank and busy
-       registered
-     - prefetch read of position 2 when the head emptied in this slot
+     - the new entry compared with the row on the macro outputs, the head
+       and next sublists take the pop, the insert and a refill together at
+       the end of the cycle, minima array update, busy registered
+     - prefetch read of position 2 when the head emptied in this slot, or
+       the spill write of a head or next split (a slot with such a split
+       never empties the head, so the two never meet)
 
-The minima array changes once a slot, at the end of phase 2, so the compare
+The compare results are registered in the cycle that their data arrives, so
+the merge that follows only selects. The minima array changes once a slot, at the end of phase 2, so the compare
 in phase 0 and the select in phase 1 see the same list, and an extract and a
 split in one slot see one consistent list. Every write is done before the
 next slot's read, so no read needs data from a pending write.
@@ -509,11 +513,14 @@ Insert
 In phase 0 the new rank is compared with the minimum of every position from
 1 up, and the results are registered. In phase 1 the last position whose
 minimum is not above the rank is selected, or position 0 when there is
-none. The entry is placed after every entry of equal or smaller rank. An
-insert into the head or next sublist is placed in flops in phase 1. For any
-other position the row is read in phase 1, and the entry is placed and the
-row written back in phase 0 of the next slot. A row at offset 8 is written
-back at offset 0.
+none. The entry is placed after every entry of equal or smaller rank. The
+entry is compared with every entry of the head and next in phase 1, and an
+insert into either is placed in flops at the end of phase 2. For any other
+position the row is read in phase 1, the entry is compared with the row as
+it leaves the macro in phase 2, and the entry is placed and the row written
+back in phase 0 of the next slot. Each compare result is registered, so the
+placement itself only selects. A row at offset 8 is written back at offset
+0.
 
 Split
 -----
@@ -542,14 +549,14 @@ split costs one SRAM write.
      - written to a free row in phase 0 of the next slot
    * - next
      - stays in next
-     - written to a free row in phase 1, as position 2
+     - written to a free row in phase 2, as position 2
    * - head
      - stays in the head
      - moves to next, and the old next sublist is written to a free row in
-       phase 1, as position 2
+       phase 2, as position 2
 
-Flop splits write in phase 1, which they leave free because they read no
-row. When next splits in the slot in which the head empties, the lower part
+Flop splits write in phase 2. A slot with a flop split never empties the
+head, so that phase 2 has no prefetch. When next splits in the slot in which the head empties, the lower part
 moves into the head, the upper part stays in next, and nothing is written or
 prefetched.
 
@@ -559,9 +566,9 @@ Refill
 When a dequeue takes the last entry of the head, next moves into the head in
 the same cycle, and at the end of phase 2 every position moves down by one.
 In phase 2 the row of position 2 is read (the prefetch) and returned to the
-free-row list. The row reaches the read register at the end of phase 0 of the
-next slot and is loaded into next in phase 1. An insert into next or a head
-split in that phase 1 takes the row straight from the read register.
+free-row list. The row leaves the macro in phase 0 of the next slot and is
+loaded into next straight from the macro outputs at the end of that cycle,
+before the next insert compares with next in phase 1.
 
 When the slot's own insert rewrites the row of position 2, the prefetch does
 not read it. Next takes the insert's new row in phase 0 of the next slot, and
@@ -758,7 +765,7 @@ chain running east and back west so that both ends lie near the west edge.
    * - partition p, 16 chains
      - scan_in[16p+15:16p], scan_out[16p+15:16p]
      - core_clk
-     - 2,902
+     - 3,212
      - **TBD**: stitched netlist
    * - top, 10 chains
      - scan_in[73:64], scan_out[73:64]
@@ -814,7 +821,7 @@ active only that port's three macros are enabled.
      - 22 (2 in the RTL, 20 inferred)
      - 96.8%
    * - partition
-     - 2,902
+     - 3,212
      - **TBD**: synthesis
      - **TBD**: synthesis
    * - whole block (target at least 92%)
