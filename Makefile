@@ -10,7 +10,7 @@ include tb/tb.mk
 include tb/unit/unit.mk
 include flow/flow.mk
 
-.PHONY: help ci ci-function ci-mutants ci-placement ci-early lock
+.PHONY: help ci ci-function ci-mutants ci-placement ci-early lock gated-share
 
 help:
 	@echo "make ci           checks run on every landing (about 20 minutes)"
@@ -38,3 +38,8 @@ ci-placement:
 ci-early:
 	$(SIGNOFF) run signoff/pifo_partition.toml --early $(FLOW_OUT)/pifo_partition/scan_chains.odb -j 6 --out $(SIGNOFF_OUT)/ci_partition_early
 	$(SIGNOFF) run signoff/pifo_top.toml --early $(FLOW_OUT)/pifo_top/synth.v -j 6 --out $(SIGNOFF_OUT)/ci_top_early
+
+# share of flops behind a clock gate, partitions counted behind their root gates
+gated-share:
+	openroad -python -no_splash -exit flow/gated_share.py $(FLOW_OUT)/pifo_top/placed.odb 92 \
+	  $(FLOW_OUT)/pifo_partition/placed.odb

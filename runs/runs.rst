@@ -1,0 +1,68 @@
+Runs
+====
+
+Every run below is at the SS corner with 5% OCV derates, 10% on the fakeram
+macros, the specified uncertainties and ideal clocks unless its stage says
+otherwise. WNS and TNS are setup figures of the func mode, hold is the worst
+hold slack over the modes, all in ps. Overflow is global-route overflow, DRC
+the detailed router's violation count, and area the standard-cell area after
+the named stage. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first placement
+     - c878175
+     - pifo_partition
+     - detailed placement
+     - -321.7
+     - -295,115
+     - +40.3
+     - \-
+     - \-
+     - 3,247 (synthesis)
+     - first_placement.rst
+   * - first placement
+     - c878175
+     - pifo_top
+     - detailed placement
+     - -206.6
+     - -2,119
+     - -58.9
+     - \-
+     - \-
+     - 2,285 (synthesis, own logic)
+     - first_placement.rst
+   * - pipelined placement
+     - f4730b4
+     - pifo_partition
+     - detailed placement
+     - +0.8
+     - 0
+     - +40.3
+     - \-
+     - \-
+     - 3,329 (synthesis)
+     - pipelined_placement.rst
+   * - pipelined placement
+     - f4730b4
+     - pifo_top
+     - detailed placement
+     - +54.3
+     - 0
+     - -58.9
+     - \-
+     - \-
+     - 2,349 (synthesis, own logic)
+     - pipelined_placement.rst
