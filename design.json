@@ -28,7 +28,8 @@
     "rtl/secded_encode.sv",
     "rtl/slice_registers.sv",
     "rtl/sublist_store.sv",
-    "rtl/tag_sweep.sv"
+    "rtl/tag_sweep.sv",
+    "rtl/wide_increment.sv"
   ],
   "inc": [],
   "clocks": [

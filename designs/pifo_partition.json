@@ -47,6 +47,7 @@
       "rtl/secded_encode.sv",
       "rtl/slice_registers.sv",
       "rtl/tag_sweep.sv",
+      "rtl/wide_increment.sv",
       "tb/models/fakeram7_2048x39.sv",
       "tb/models/fakeram7_64x256.sv",
       "tb/pifo_model.sv",

@@ -241,10 +241,11 @@ package pifo_model_pkg;
       if (changes.size() > HISTORY_DEPTH) void'(changes.pop_front());
     endfunction
 
+    // the reserved mode 3 flips nothing and stays set
     function logic [38:0] take_inject();
       logic [38:0] mask;
       mask = flip_mask(inject);
-      inject[17:16] = 2'd0;
+      if (inject[17:16] != 2'd3) inject[17:16] = 2'd0;
       return mask;
     endfunction
 

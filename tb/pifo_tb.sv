@@ -579,6 +579,9 @@ module pifo_tb;
       if (held_bvalid && (!axi_bvalid || axi_bresp != held_bresp)) fail("bvalid or bresp changed before bready");
       if (held_rvalid && (!axi_rvalid || axi_rresp != held_rresp || axi_rdata != held_rdata)) fail("rvalid, rresp or rdata changed before rready");
       if (axi_bvalid && writes_open == 0) fail("write response with no write in flight");
+      if (axi_awready && (address_taken > 0 || writes_open > 0 || reads_open > 0)) fail("awready high while a transaction is open");
+      if (axi_wready && (data_taken > 0 || writes_open > 0 || reads_open > 0)) fail("wready high while a transaction is open");
+      if (axi_arready && (address_taken > 0 || data_taken > 0 || writes_open > 0 || reads_open > 0)) fail("arready high while a transaction is open");
       if (axi_rvalid && reads_open == 0) fail("read response with no read in flight");
       if ((axi_awvalid && axi_awready) || (axi_arvalid && axi_arready)) begin
         if (reset_release >= 0 && cycle < reset_release + SWEEP_CYCLES) fail("AXI access accepted before the flow-table sweep can have ended");
@@ -713,6 +716,7 @@ module pifo_tb;
         if (address_done && data_done) mark_opened();
         @(negedge axi_clk);
         axi_awvalid = 0;
+        axi_awaddr = 16'($urandom);
       end
       begin
         int data_waited;
@@ -729,6 +733,8 @@ module pifo_tb;
         if (address_done && data_done) mark_opened();
         @(negedge axi_clk);
         axi_wvalid = 0;
+        axi_wdata = $urandom;
+        axi_wstrb = 4'($urandom);
       end
     join
     if (axi_resets != resets_seen) return;
@@ -909,6 +915,7 @@ module pifo_tb;
     end
     @(negedge axi_clk);
     axi_arvalid = 0;
+    axi_araddr = 16'($urandom);
     repeat ($urandom_range(axi_ready_delay_max, 0)) @(negedge axi_clk);
     axi_rready = 1;
     waited = 0;
@@ -1101,6 +1108,7 @@ module pifo_tb;
     end
     if (waited >= 100000) fail($sformatf("port %0d did not drain, %0d left", p, models[p][0].occupancy()));
     deq_rate[p] = 0;
+    deq_offer[p] = 0;
     wait_cycles(3);
   endtask
 
@@ -1398,6 +1406,27 @@ module pifo_tb;
     wait_cycles(20);
   endtask
 
+  // one single and two double errors on a port that carries no traffic
+  task automatic errors_on_port(int p, int flow);
+    logic [31:0] data;
+    logic [1:0] response;
+    inject(p, 4 + p, 0, 1);
+    packet_now(p, flow, 900);
+    packet_now(p, flow, 900);
+    inject(p, 1 + p, 26 + p, 2);
+    packet_now(p, flow + 1, 1200);
+    packet_now(p, flow + 1, 1200);
+    inject(p, 6, 35 - p, 2);
+    packet_now(p, flow + 2, 300);
+    axi_read(flow_address(p, flow + 2), data, response);
+    if (response !== SLVERR) fail($sformatf("port %0d: double error on a flow read not answered SLVERR", p));
+    read_register(port_address(p, REG_ECC_CORRECTED));
+    read_register(port_address(p, REG_ECC_UNCORRECTED));
+    read_register(port_address(p, REG_ECC_FLOW));
+    read_register(flow_address(p, flow));
+    read_register(flow_address(p, flow + 1));
+  endtask
+
   task automatic test_ecc();
     logic [31:0] data;
     logic [1:0] response;
@@ -1475,11 +1504,64 @@ module pifo_tb;
     read_register(port_address(1, REG_ECC_UNCORRECTED));
     read_register(port_address(1, REG_ECC_INJECT));
 
+    // the other ports, with dequeues stopped
+    drain(0);
+    errors_on_port(0, 30);
+    errors_on_port(2, 40);
+    errors_on_port(3, 50);
+
     // ranks after all of it
     for (int i = 0; i < 40; i++) push_packet(1, 10 + i % 8, 200 * i);
     wait_scripts();
     drain_all();
     final_checks();
+  endtask
+
+  // four flows run far ahead of the virtual time with a single error each, and
+  // the tag sweep visits them while a dequeue comes every third slot, so that
+  // idle flows are read between its read and its write. the sweep must correct
+  // each word once and keep its tag.
+  task automatic sweep_between_dequeues();
+    bit waiting;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int f = 40; f < 44; f++) set_cost(p, f, 6'd3);
+      for (int i = 0; i < 120; i++) push_packet(p, 40 + i % 4, 16383 - 997 * (i % 4));
+    end
+    wait_scripts();
+
+    // 76 dequeues take the sweep to flow 38
+    for (int p = 0; p < PORTS; p++) set_traffic(p, 0, 100);
+    do begin
+      wait_cycles(1);
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (models[p][0].dequeued >= 76) deq_rate[p] = 0;
+        waiting |= models[p][0].dequeued < 76;
+      end
+    end while (waiting);
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int f = 40; f < 44; f++) begin
+        inject(p, 9 * (f - 40) + p + 1, 0, 1);
+        set_cost(p, f, 6'd3);
+      end
+    end
+
+    // one request held up every third slot
+    for (int p = 0; p < PORTS; p++) begin
+      set_flows(p, 300, 800, 64, 64);
+      set_traffic(p, 100, 0);
+    end
+    repeat (40) begin
+      for (int p = 0; p < PORTS; p++) deq_offer[p] = 1;
+      wait_cycles(9);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      set_traffic(p, 0, 0);
+      for (int i = 0; i < 8; i++) push_packet(p, 40 + i % 4, 1000);
+    end
+    wait_scripts();
+    drain_all();
   endtask
 
   task automatic test_rank_wrap();
@@ -1489,6 +1571,7 @@ module pifo_tb;
     int laps;
     start_up();
     enable_all();
+    sweep_between_dequeues();
     laps = 2;
     void'($value$plusargs("laps=%d", laps));
     for (int p = 0; p < 2; p++) begin
@@ -1554,36 +1637,112 @@ module pifo_tb;
     for (int i = 0; i < CAPACITY * 10 / 51; i++) push_packet(p, flow_base + 400 + (i % 7), 64 + 150 * i);
   endtask
 
+  // one flow fills sublists 0 to 32 with eight entries and the tail with
+  // nine, one rank apart, then a second flow climbs to the tail minimum in
+  // 37 steps of 7167 and one of 5157 fraction units, exactly 264 ranks
+  task automatic fill_tail(int p, int flow_base);
+    set_cost(p, flow_base + 1, 6'd3);
+    for (int i = 0; i < 8 * 33 + 9; i++) push_packet(p, flow_base, 4096);
+    for (int i = 0; i < 37; i++) push_packet(p, flow_base + 1, 16383);
+    push_packet(p, flow_base + 1, 11788);
+  endtask
+
+  // eight packets of equal rank on the tail minimum, the last of which
+  // splits the tail low while rows 0 to 31 are all taken
+  task automatic pile_on_tail(int p, int flow_base);
+    set_cost(p, flow_base + 1, 6'h3C);
+    for (int i = 0; i < 8; i++) push_packet(p, flow_base + 1, 64);
+  endtask
+
+  // ranks one apart cross an odd multiple of 4096 near the 38th sublist, so
+  // that the minima below it meet ranks that differ from them in bit 12 alone
+  // within the top group of the compare
+  task automatic straddle_4096();
+    longint boundary[PORTS];
+    longint below;
+    bit climbing;
+    for (int p = 0; p < PORTS; p++) begin
+      set_cost(p, 1950, 6'd3);
+      boundary[p] = (models[p][0].vtime + 330) / 8192 * 8192 + 4096;
+      if (boundary[p] - 330 <= models[p][0].vtime) boundary[p] += 8192;
+      set_flows(p, 1950, 1, 16383, 16383);
+      set_traffic(p, 100, 100);
+    end
+    do begin
+      wait_cycles(3);
+      climbing = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (models[p][0].vtime >= boundary[p] - 330) in_rate[p] = 0;
+        climbing |= in_rate[p] > 0;
+      end
+    end while (climbing);
+    drain_all();
+    for (int p = 0; p < PORTS; p++) begin
+      below = boundary[p] - models[p][0].vtime;
+      for (int i = 0; i < below + 12 && i < CAPACITY; i++) push_packet(p, 1960, 4096);
+    end
+    wait_scripts();
+    drain_all();
+  endtask
+
   task automatic test_queue_full();
-    logic [31:0] data;
-    logic [1:0] response;
+    bit filling;
     start_up();
     enable_all();
-    fill_patterns(2, 0);
-    fill_patterns(0, 600);
-    set_flows(2, 900, 30, 64, 16383);
-    set_flows(0, 1500, 30, 64, 16383);
-    set_traffic(2, 100, 0);
-    set_traffic(0, 100, 0);
-    wait_scripts();
-    while (models[2][0].occupancy() < CAPACITY || models[0][0].occupancy() < CAPACITY) wait_cycles(3);
-    wait_cycles(300);
-    read_register(port_address(2, REG_OCCUPANCY));
-    read_register(port_address(0, REG_INSERTED));
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if ((p + round) % 2 == 0) fill_patterns(p, 1000 * round);
+        else fill_tail(p, 1000 * round + 500);
+      end
+      wait_scripts();
+      for (int p = 0; p < PORTS; p++) begin
+        if ((p + round) % 2 == 1) pile_on_tail(p, 1000 * round + 500);
+        set_flows(p, 1000 * round + 420, 30, 64, 16383);
+        set_traffic(p, 100, 0);
+      end
+      wait_scripts();
+      do begin
+        wait_cycles(3);
+        filling = 0;
+        for (int p = 0; p < PORTS; p++) filling |= models[p][0].occupancy() < CAPACITY;
+      end while (filling);
+      wait_cycles(300);
+      for (int p = 0; p < PORTS; p++) read_register(port_address(p, REG_OCCUPANCY));
+      read_register(port_address(round, REG_INSERTED));
 
-    // drain part way, then refill near the head while draining
-    set_traffic(2, 0, 100);
-    set_traffic(0, 0, 100);
-    wait_cycles(3 * 200);
-    set_flows(2, 1200, 200, 64, 64);
-    set_flows(0, 1800, 200, 64, 64);
-    set_traffic(2, 100, 100);
-    set_traffic(0, 100, 100);
-    wait_cycles(3 * 300);
-    set_traffic(2, 100, 40);
-    set_traffic(0, 50, 100);
-    wait_cycles(3 * 300);
+      // drain part way, then refill near the head while draining
+      for (int p = 0; p < PORTS; p++) set_traffic(p, 0, 100);
+      wait_cycles(3 * 200);
+      for (int p = 0; p < PORTS; p++) begin
+        set_flows(p, 1000 * round + 600, 200, 64, 64);
+        set_traffic(p, 100, 100);
+      end
+      wait_cycles(3 * 300);
+      for (int p = 0; p < PORTS; p++) set_traffic(p, (p % 2 == 0) ? 100 : 50, (p % 2 == 0) ? 40 : 100);
+      wait_cycles(3 * 300);
+      drain_all();
+    end
+
+    // random ranks while the queues fill slowly and drain again, so that
+    // sublists split in the middle of lists of every length
+    for (int p = 0; p < PORTS; p++) random_costs(p, 1900, 24, 3);
+    for (int p = 0; p < PORTS; p++) begin
+      set_flows(p, 1900, 24, 64, 16383);
+      set_traffic(p, 100, 55);
+    end
+    do begin
+      wait_cycles(30);
+      filling = 0;
+      for (int p = 0; p < PORTS; p++) filling |= models[p][0].occupancy() < CAPACITY - 8;
+    end while (filling);
+    for (int p = 0; p < PORTS; p++) set_traffic(p, 55, 100);
+    do begin
+      wait_cycles(30);
+      filling = 0;
+      for (int p = 0; p < PORTS; p++) filling |= models[p][0].occupancy() > 8;
+    end while (filling);
     drain_all();
+    straddle_4096();
     final_checks();
   endtask
 
@@ -1653,6 +1812,17 @@ module pifo_tb;
     write_register(port_address(1, REG_ECC_INJECT), 32'h0000_0C07);
     read_register(port_address(1, REG_ECC_INJECT));
     write_register(port_address(1, REG_ECC_INJECT), 32'h0);
+
+    // injection settings of every port, in the reserved mode that flips nothing
+    for (int p = 0; p < PORTS; p++) begin
+      write_register(port_address(p, REG_ECC_INJECT), {14'd0, 2'd3, 2'b00, 6'(41 + 5 * p), 2'b00, 6'(9 * p + 2)});
+      read_register(port_address(p, REG_ECC_INJECT));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(port_address(p, REG_ECC_INJECT));
+      write_register(port_address(p, REG_ECC_INJECT), 32'h0);
+      read_register(port_address(p, REG_ECC_INJECT));
+    end
 
     // refused writes
     axi_write(16'h000C, 32'hFFFF_FFFF, 4'h3, response);
