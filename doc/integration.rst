@@ -76,15 +76,15 @@ Test
    * - [16p+15:16p], p = 0 to 3
      - core_clk
      - partition p
-     - **TBD**: stitched netlist
+     - not yet measured (stitched netlist)
    * - [73:64]
      - core_clk
      - top logic
-     - **TBD**: stitched netlist
+     - not yet measured (stitched netlist)
    * - [75:74]
      - axi_clk
      - AXI slave
-     - **TBD**: stitched netlist
+     - not yet measured (stitched netlist)
 
 Each chain holds at most 500 flops of one clock domain. The scan flop
 (SDFHx1) has only an inverted output, so the data alternate in
@@ -115,7 +115,7 @@ Pins
      - along the whole west edge, beside the control region
    * - all
      - pin coordinates
-     - **TBD**: abstract of the final layout
+     - not yet measured (abstract of the final layout)
 
 The pins are on M4 and M5. Slices lie at a pitch of 203.97 um east of a
 control region 60 um wide. The block was closed with each input driven by a
@@ -140,11 +140,11 @@ only.
    * - Item
      - Value
    * - bump coordinates
-     - **TBD**: final layout
+     - not yet measured (final layout)
    * - power at full load, idle and one port (SS)
-     - **TBD**: routed netlist
+     - not yet measured (routed netlist)
    * - static IR drop inside the block at full load
-     - at most 2.4% (2.0% top, 0.4% partition), measured **TBD**
+     - at most 2.4% (2.0% top, 0.4% partition), not yet measured
 
 The IR budget covers the drop from the bumps to the cells. The package and
 bump drop are outside it.

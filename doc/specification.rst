@@ -136,7 +136,7 @@ as listed for any value, and the throughput does not depend on it.
      - 320
    * - partition cells after synthesis
      - 23,000
-     - 27,809
+     - 27,809 at first synthesis, 27,673 after pipelining
    * - partition flops
      -
      - 3,212
@@ -148,7 +148,7 @@ as listed for any value, and the throughput does not depend on it.
      - 161 on axi_clk, about 550 on core_clk
    * - top cells after synthesis (partitions excluded)
      - 17,000
-     - **TBD**: synthesis of the top
+     - 16,823 (3,428 flops)
 
 Of the partition's flops, 1,536 hold the head, the next sublist and the
 sublist store's read register (512 each). The rest hold the minima array,
@@ -766,17 +766,17 @@ chain running east and back west so that both ends lie near the west edge.
      - scan_in[16p+15:16p], scan_out[16p+15:16p]
      - core_clk
      - 3,212
-     - **TBD**: stitched netlist
+     - 201 (the last 197), stitched at placement
    * - top, 10 chains
      - scan_in[73:64], scan_out[73:64]
      - core_clk
-     - about 3,200
-     - **TBD**: stitched netlist
+     - 3,267
+     - 327 (the last 324), stitched at placement
    * - top, 2 chains
      - scan_in[75:74], scan_out[75:74]
      - axi_clk
      - 161
-     - **TBD**: stitched netlist
+     - 81 and 80, stitched at placement
 
 The scan rules follow Maxwell, "Design for Testability: Tunnelling Through
 the Test Wall", section 6 (Scan Design), rules 2, 8 and 9:
@@ -822,12 +822,16 @@ active only that port's three macros are enabled.
      - 96.8%
    * - partition
      - 3,212
-     - **TBD**: synthesis
-     - **TBD**: synthesis
+     - 13 inferred, and the root gate in the slice
+     - 82.3% behind a group gate, 100% behind the root gate
+   * - top's own logic
+     - 3,428
+     - 98
+     - 93.5%
    * - whole block (target at least 92%)
+     - 16,276
      -
-     -
-     - **TBD**: final netlist
+     - 98.6% (make gated-share on the placed databases)
 
 .. list-table:: Power targets (standard cells, SS, 0.63 V, 100 C)
    :header-rows: 1
@@ -838,13 +842,13 @@ active only that port's three macros are enabled.
      - Measured
    * - full load: all ports, minimum packets, random ranks
      - reference
-     - **TBD**: routed netlist
+     - not yet measured (routed netlist)
    * - idle: clocks running, no traffic
      - at most 15% of full load
-     - **TBD**: routed netlist
+     - not yet measured (routed netlist)
    * - one port at full rate, others idle
      - at most 40% of full load
-     - **TBD**: routed netlist
+     - not yet measured (routed netlist)
 
 Macro power is taken as 2.0 mW per fakeram7_64x256 and 3.5 mW per
 fakeram7_2048x39 at full enable, scaled by the enable duty that the workload
@@ -915,9 +919,9 @@ utilization between 50% and 60%.
    * - Item
      - Value
    * - cell area after synthesis
-     - **TBD**: synthesis report
+     - 3,329 um2 (27,673 cells)
    * - utilization at placement
-     - **TBD**: floorplan check
+     - 54.4% at the start, 56.0% placed
 
 The two macros stand on the south edge of the core and face each other, the
 west one in MY and the east one in R0, with the sublist datapath between
@@ -1009,11 +1013,11 @@ and bumps.
    * - pifo_top (bumps to partition pins)
      - 2.0%
      - 12.6 mV
-     - **TBD**: placement and sign-off
+     - not yet measured (placement and sign-off)
    * - pifo_partition (pins to cells)
      - 0.4%
      - 2.5 mV
-     - **TBD**: placement and sign-off
+     - not yet measured (placement and sign-off)
    * - total
      - 2.4%
      - 15.1 mV
@@ -1049,9 +1053,9 @@ paths.
    * - Item
      - Value
    * - SRAM clock advance over the register tree
-     - **TBD**: clock tree of each level
+     - not yet measured (clock tree of each level)
    * - partition clock insertion delay
-     - **TBD**: placed partition
+     - not yet measured (placed partition)
 
 Root gates and long paths
 -------------------------
@@ -1192,7 +1196,7 @@ two bits.
    * - dequeue_latency (workload)
      - 3
    * - gate-level runs, coverage, mutants
-     - **TBD**: sign-off runs
+     - not yet measured (sign-off runs)
 
 Sign-off
 ========
@@ -1224,7 +1228,7 @@ top's workload run.
      - Result
    * - setup and hold in every mode at SS, hold also at FF, 5% OCV
      - closed
-     - **TBD**: routed database
+     - not yet measured (routed database)
    * - cycles between accepted operations at each port, full load
      - 3 (bench figure cycles_per_packet)
      - 3 (RTL)
@@ -1233,25 +1237,25 @@ top's workload run.
      - 3 (RTL)
    * - SLVT share of cells
      - at most 28%
-     - **TBD**: final netlist
+     - not yet measured (final netlist)
    * - flops behind clock gates
      - at least 92%
-     - **TBD**: final netlist
+     - not yet measured (final netlist)
    * - idle standard-cell power
      - at most 15% of full load
-     - **TBD**: routed netlist
+     - not yet measured (routed netlist)
    * - one-port standard-cell power
      - at most 40% of full load
-     - **TBD**: routed netlist
+     - not yet measured (routed netlist)
    * - SRAM enables at idle
      - none asserted
-     - **TBD**: power scripts
+     - not yet measured (power scripts)
    * - SRAM enables with one port active
      - only that port's macros
-     - **TBD**: power scripts
+     - not yet measured (power scripts)
    * - static IR drop at full load
      - 2.0% at the top, 0.4% in a partition
-     - **TBD**: sign-off
+     - not yet measured (sign-off)
 
 The project's own scripts cover what the signoff command does not measure:
 
