@@ -43,7 +43,8 @@ sign-off run are the next milestone. Figures below come from commit
 
 Capacity is 320 descriptors per port (8 per sublist, 40 sublists), and
 sublists are never merged. Both depart from the requirements' Function section
-and are listed as open deviations in doc/design_review.rst.
+and are listed as open deviations in doc/design_review.rst. Every open item
+stands in signoff/pending with its figure.
 
 ## Documents
 
