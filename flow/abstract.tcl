@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(LEVEL_DIR)/placed.odb
+read_db $::env(LEVEL_DIR)/final.odb
+read_spef $::env(LEVEL_DIR)/final.spef
 set_thread_count $::env(FLOW_THREADS)
 
 # the timing view would count the port driver into every arc, so it is
@@ -14,10 +15,9 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $copy
-read_sdc $views/views_$::env(CORNER).sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $views/views_$::env(CORNER).sdc
 
 if {$::env(CORNER) eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef

@@ -65,6 +65,25 @@ pifo_top_SIGNAL_LAYERS := M2-M7
 pifo_top_CLOCK_LAYERS := M4-M7
 pifo_top_IMAGE_HEIGHT := 400
 
+# clock tree, routing and stream-out
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_MARGIN := 12
+export SETUP_REPAIR_TNS := 0
+export MACRO_CLOCK_GATE := ICGx4
+export DROUTE_END_ITER := 30
+export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+pifo_partition_FAST_MACRO_LIBS := $(pifo_partition_RAM_LIBS)
+pifo_partition_ROUTING_ADJUSTMENT := M2-M6 0.25
+pifo_partition_GDS := $(CELL_GDS)
+
+pifo_top_FAST_MACRO_LIBS := $(pifo_top_RAM_LIBS) $(PARTITION_OUT)/views/pifo_partition_ff.lib
+pifo_top_ROUTING_ADJUSTMENT := M2-M7 0.25
+pifo_top_GDS := $(CELL_GDS) $(PARTITION_OUT)/final.gds
+
 # the checksum file is rewritten only when the inputs or settings change, so a
 # stage reruns on new content and not on new dates
 define checksum
@@ -74,7 +93,8 @@ define checksum
 endef
 
 .PHONY: FORCE synth-partition floorplan-partition place-partition abstract-partition \
-        synth-top floorplan-top place-top ci-flow flow-clean
+        synth-top floorplan-top place-top ci-flow flow-clean \
+        route-partition gds-partition route-top gds-top
 FORCE:
 
 $(FLOW_LIB)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
@@ -186,8 +206,8 @@ $(eval $(call level_rules,pifo_partition,partition))
 $(eval $(call level_rules,pifo_top,top))
 
 # partition views for the top, one corner per session
-$(PARTITION_OUT)/views.hash: FORCE $(PARTITION_OUT)/placed.odb | $(FF_LIBERTY) $(TT_LIBERTY)
-	$(call checksum,$(PARTITION_OUT)/placed.odb $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/constraints/pifo_partition_func.sdc)
+$(PARTITION_OUT)/views.hash: FORCE $(PARTITION_OUT)/final.odb | $(FF_LIBERTY) $(TT_LIBERTY)
+	$(call checksum,$(PARTITION_OUT)/final.odb $(PARTITION_OUT)/final.spef $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/constraints/pifo_partition_func.sdc)
 
 $(PARTITION_VIEWS) &: $(PARTITION_OUT)/views.hash
 	@mkdir -p $(PARTITION_OUT)/views
@@ -199,15 +219,78 @@ $(PARTITION_VIEWS) &: $(PARTITION_OUT)/views.hash
 	    $(OPENROAD) -log $(PARTITION_OUT)/views_$$corner.log $(FLOW_DIR)/abstract.tcl > /dev/null || exit 1; \
 	done
 
+# stages after placement
+define backend_rules
+$(1)_BACKEND_ENV = $$($(1)_ENV) SDC=$(FLOW_OUT)/$(1)/flow.sdc \
+  SLOW_LIBERTY="$(SS_LIBERTY) $($(1)_MACRO_LIBS)" FAST_LIBERTY="$(FF_LIBERTY) $($(1)_FAST_MACRO_LIBS)" \
+  ROUTING_ADJUSTMENT="$($(1)_ROUTING_ADJUSTMENT)"
+$(1)_CORNER_FILES = $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_OUT)/$(1)/flow.sdc \
+  $($(1)_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS)
+
+$(FLOW_OUT)/$(1)/cts.hash: FORCE $(FLOW_OUT)/$(1)/placed.odb | $(FF_LIBERTY)
+	$$(call checksum,$(FLOW_OUT)/$(1)/placed.odb $(FLOW_DIR)/cts.tcl $$($(1)_CORNER_FILES),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(MACRO_CLOCK_GATE) $(HOLD_MARGIN) $(SETUP_REPAIR_TNS))
+
+$(FLOW_OUT)/$(1)/cts.odb: $(FLOW_OUT)/$(1)/cts.hash
+	@echo "$(1): clock tree"
+	@$$($(1)_BACKEND_ENV) $(OPENROAD) $(FLOW_DIR)/cts.tcl > $(FLOW_OUT)/$(1)/cts.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1)/cts.log; exit 1; }
+	@grep -E '^(summary|clock|macro clock)' $(FLOW_OUT)/$(1)/cts.log
+
+$(FLOW_OUT)/$(1)/global_route.hash: FORCE $(FLOW_OUT)/$(1)/cts.odb
+	$$(call checksum,$(FLOW_OUT)/$(1)/cts.odb $(FLOW_DIR)/global_route.tcl $$($(1)_CORNER_FILES),$($(1)_ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(SETUP_REPAIR_TNS))
+
+$(FLOW_OUT)/$(1)/global_route.odb: $(FLOW_OUT)/$(1)/global_route.hash
+	@echo "$(1): global route"
+	@$$($(1)_BACKEND_ENV) $(OPENROAD) $(FLOW_DIR)/global_route.tcl > $(FLOW_OUT)/$(1)/global_route.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1)/global_route.log; exit 1; }
+	@grep -E '^(summary|clock)|Total +[0-9]' $(FLOW_OUT)/$(1)/global_route.log
+
+$(FLOW_OUT)/$(1)/routed.hash: FORCE $(FLOW_OUT)/$(1)/global_route.odb
+	$$(call checksum,$(FLOW_OUT)/$(1)/global_route.odb $(FLOW_DIR)/detail_route.tcl,$(DROUTE_END_ITER))
+
+$(FLOW_OUT)/$(1)/routed.odb: $(FLOW_OUT)/$(1)/routed.hash
+	@echo "$(1): detailed route"
+	@$$($(1)_BACKEND_ENV) $(OPENROAD) $(FLOW_DIR)/detail_route.tcl > $(FLOW_OUT)/$(1)/detail_route.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1)/detail_route.log; exit 1; }
+	@grep -E 'DRT-0199|Number of violations' $(FLOW_OUT)/$(1)/detail_route.log | tail -2
+
+$(FLOW_OUT)/$(1)/final.hash: FORCE $(FLOW_OUT)/$(1)/routed.odb
+	$$(call checksum,$(FLOW_OUT)/$(1)/routed.odb $(FLOW_DIR)/finish.tcl $$($(1)_CORNER_FILES),$(FILL_CELLS))
+
+$(FLOW_OUT)/$(1)/final.odb $(FLOW_OUT)/$(1)/final.def $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/$(1)/final.spef &: $(FLOW_OUT)/$(1)/final.hash
+	@echo "$(1): fill and final timing"
+	@$$($(1)_BACKEND_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/$(1)/finish.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1)/finish.log; exit 1; }
+	@grep -E '^(summary|clock)' $(FLOW_OUT)/$(1)/finish.log
+
+$(FLOW_OUT)/$(1)/gds.hash: FORCE $(FLOW_OUT)/$(1)/final.def $($(1)_GDS)
+	$$(call checksum,$(FLOW_OUT)/$(1)/final.def $(FLOW_DIR)/gds.py $($(1)_MACRO_LEFS) $($(1)_GDS))
+
+$(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/gds.hash
+	@echo "$(1): stream out"
+	@klayout -zz -r $(FLOW_DIR)/gds.py -rd tech=$(KLAYOUT_TECH) -rd design=$(1) \
+	  -rd layout_def=$(FLOW_OUT)/$(1)/final.def -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" \
+	  -rd gds_files="$($(1)_GDS)" -rd allow_empty="fakeram7_.*" -rd out=$$@ \
+	  > $(FLOW_OUT)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/$(1)/gds.log; rm -f $$@; exit 1; }
+	@tail -1 $(FLOW_OUT)/$(1)/gds.log
+endef
+
+$(eval $(call backend_rules,pifo_partition))
+$(eval $(call backend_rules,pifo_top))
+
 synth-partition: $(PARTITION_OUT)/synth.v
 floorplan-partition: $(PARTITION_OUT)/pdn.odb
 place-partition: $(PARTITION_OUT)/placed.odb $(pifo_partition_REPORTS)
 abstract-partition: $(PARTITION_VIEWS)
+route-partition: $(PARTITION_OUT)/final.odb
+gds-partition: $(PARTITION_OUT)/final.gds $(PARTITION_VIEWS)
 
 $(TOP_OUT)/scan.hash: $(ABSTRACT_LEF) $(ABSTRACT_LIB)
 synth-top: $(TOP_OUT)/synth.v
 floorplan-top: $(TOP_OUT)/pdn.odb
 place-top: $(TOP_OUT)/placed.odb $(pifo_top_REPORTS)
+route-top: $(TOP_OUT)/final.odb
+gds-top: $(TOP_OUT)/final.gds
 
 # partition through global placement, held to its constraints, macros and supplies
 ci-flow: $(PARTITION_OUT)/scan_chains.odb

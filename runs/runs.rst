@@ -66,3 +66,14 @@ the named stage. A dash means the stage was not reached.
      - \-
      - 2,349 (synthesis, own logic)
      - pipelined_placement.rst
+   * - first route
+     - c878175 (RTL), back-end stages of this commit
+     - pifo_partition
+     - GDS
+     - -379.0
+     - -636,178
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 3,930 (routed)
+     - partition_first_route.rst

@@ -24,10 +24,10 @@ name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis"
+reason = "scan flops are swapped in and stitched by the flow after synthesis, and the inferred clock gates take test_mode as their test enable there; functional mode holds both low"
 
 # port budgets derived from the top's: slice registers feed the partition's
 # inputs and take its outputs, so each side of a boundary path gets its share

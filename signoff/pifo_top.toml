@@ -35,10 +35,10 @@ gds = "build/flow/pifo_partition/final.gds"
 lib = { slow = "build/flow/pifo_partition/views/pifo_partition_ss.lib", fast = "build/flow/pifo_partition/views/pifo_partition_ff.lib", typical = "build/flow/pifo_partition/views/pifo_partition_tt.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis"
+reason = "scan flops are swapped in and stitched by the flow after synthesis, and the inferred clock gates take test_mode as their test enable there; functional mode holds both low"
 
 [[coverage.exclude]]
 module = "axi_slave"
