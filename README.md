@@ -18,8 +18,12 @@ partition against the north edge.*
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and passes
-its bench; both levels are placed. Clock trees, routing, GDS and the full
-sign-off run are the next milestone. Figures below come from commit
+its bench; both levels are placed and meet setup at placement. The back-end
+stages have taken the partition once through clock tree, routing and GDS, on
+the RTL before pipelining, with no overflow, no router violation and clean
+sign-off drc, lvs and routing (runs/partition_first_route.rst). The top's
+clock tree still needs its own plan, and the routed sign-off of both levels
+on the current RTL is the next milestone. Figures below come from commit
 `f4730b4` unless a row names another.
 
 | target | specification | measured | run |
@@ -71,6 +75,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, read where it lies.
 | `make sim` | every bench run on the RTL (Verilator) |
 | `make unit` | the partition unit bench with its directed scenarios |
 | `make place-partition place-top` | synthesis to placement of each level, with reports and pictures in build/flow/ |
+| `make gds-partition` | the partition through clock tree, routing, fill, extraction, GDS and its views for the top |
+| `make gated-share` | share of flops behind a clock gate, on the placed databases |
 
 The test command is `make ci`.
 
