@@ -1227,6 +1227,25 @@ module pifo_tb;
     logic [1:0] response;
     int taken;
     start_up();
+
+    // a core reset after an odd and then an even number of accesses since the
+    // last reset must replay no write when the reset ends
+    write_register(16'h000C, 32'h5A5A_0001);
+    write_register(port_address(1, REG_CTRL), 32'h1);
+    write_register(16'h000C, 32'h5A5A_0003);
+    core_reset(10);
+    wait_core_ready();
+    wait_cycles(40);
+    read_register(16'h000C);
+    read_register(port_address(1, REG_CTRL));
+    write_register(port_address(2, REG_CTRL), 32'h1);
+    write_register(16'h000C, 32'h5A5A_0004);
+    core_reset(10);
+    wait_core_ready();
+    wait_cycles(40);
+    read_register(16'h000C);
+    read_register(port_address(2, REG_CTRL));
+
     enable_all();
     for (int p = 0; p < PORTS; p++) random_costs(p, 0, 6, 3);
     mixed_traffic(90, 60);
