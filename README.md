@@ -31,8 +31,8 @@ on the current RTL is the next milestone. Figures below come from commit
 | throughput, cycles between accepted operations per port | 3 | 3 | bench test=workload |
 | dequeue latency, request to pointer | at most 6 cycles | 3 | bench, every run |
 | bench runs passing on RTL | 12 of 12 | 12 of 12 | signoff --only bench |
-| mutants caught, all / control | 85% / 70% | 86.7% / 75% | signoff --only mutants |
-| RTL line / branch coverage | 90% / 90% | 99.5% / 99.0% | signoff --only coverage |
+| mutants caught, all / control | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | make ci at commit 48ff26c |
+| RTL line / branch coverage | 90% / 90% | 100% / 99.75% | signoff --only coverage at commit 48ff26c RTL (not yet in CI) |
 | partition cells after synthesis | nearest 23,000 (40 to 64 sublists) | 27,673 with 40 sublists (33,510 with 64 at first synthesis) | runs/pipelined_placement.rst |
 | top cells of its own after synthesis | about 17,000 | 16,823 | runs/pipelined_placement.rst |
 | placed cells, whole block (four partitions and the top, taps and fill aside) | about 109,000 | 131,033 (4 x 28,207 + 18,205) | runs/pipelined_placement.rst |
