@@ -67,7 +67,7 @@ the named stage. A dash means the stage was not reached.
      - 2,349 (synthesis, own logic)
      - pipelined_placement.rst
    * - first route
-     - c878175 (RTL), back-end stages of this commit
+     - c878175 RTL, f166f5f stages
      - pifo_partition
      - GDS
      - -379.0
