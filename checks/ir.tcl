@@ -51,41 +51,50 @@ while {[gets $stream line] >= 0} {
 close $stream
 report_power
 
-# the top is fed at its bumps, where an M8 row crosses an M9 strap of the same net
+# the top is fed at its bumps, each over the width of the M9 strap under it
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set bumps {}
+if {$::env(FEED) eq "bumps"} {
+  set stream [open $::env(BUMPS)]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line "\t"] net x y
+    dict lappend bumps $net [list $x $y]
+  }
+  close $stream
+}
 foreach {net volts} [list VDD $::env(SUPPLY_V) VSS 0.0] {
   set_pdnsim_net_voltage -net $net -voltage $volts
   set sources {}
   if {$::env(FEED) eq "bumps"} {
-    set rows {}
-    set columns {}
+    if {![dict exists $bumps $net]} {
+      puts "IR ERROR no bumps for $net in $::env(BUMPS)"
+      exit 1
+    }
+    set straps {}
     foreach swire [[$block findNet $net] getSWires] {
       foreach box [$swire getWires] {
-        if {[$box isVia]} {
-          continue
-        }
-        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        switch [[$box getTechLayer] getName] {
-          M8 { lappend rows $rect }
-          M9 { lappend columns $rect }
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
     }
     set sources $::env(OUT)/$net.vsrc
     set stream [open $sources w]
-    foreach row $rows {
-      foreach column $columns {
-        lassign $row ax0 ay0 ax1 ay1
-        lassign $column bx0 by0 bx1 by1
-        set x0 [expr {max($ax0, $bx0)}]
-        set x1 [expr {min($ax1, $bx1)}]
-        set y0 [expr {max($ay0, $by0)}]
-        set y1 [expr {min($ay1, $by1)}]
-        if {$x0 < $x1 && $y0 < $y1} {
-          puts $stream [format "%.4f,%.4f,%.4f,%g" [expr {($x0 + $x1) / 2 / $dbu}] [expr {($y0 + $y1) / 2 / $dbu}] \
-            [expr {min($x1 - $x0, $y1 - $y0) / $dbu}] $volts]
+    foreach bump [dict get $bumps $net] {
+      lassign $bump x y
+      set size 0
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {$x0 <= $x * $dbu && $x * $dbu <= $x1 && $y0 <= $y * $dbu && $y * $dbu <= $y1} {
+          set size [expr {($x1 - $x0) / $dbu}]
         }
       }
+      if {$size == 0} {
+        puts "IR ERROR bump $net ($x, $y) is on no M9 strap of its net"
+        exit 1
+      }
+      puts $stream [format "%.4f,%.4f,%.4f,%g" $x $y $size $volts]
     }
     close $stream
   }

@@ -12,6 +12,7 @@ POWER_TOP_SPEF ?= build/flow/pifo_top/final.spef
 POWER_PARTITION_SPEF ?= build/flow/pifo_partition/final.spef
 
 IR_TOP_DB ?= build/flow/pifo_top/final.odb
+IR_BUMPS ?= build/flow/pifo_top/bumps.tsv
 IR_PARTITION_DB ?= build/flow/pifo_partition/final.odb
 IR_TOP_SPEF ?= $(POWER_TOP_SPEF)
 IR_PARTITION_SPEF ?= $(POWER_PARTITION_SPEF)
@@ -148,12 +149,12 @@ power:
 	@cat $(POWER_OUT)/power_report.txt
 	@tail -1 $(POWER_OUT)/power_report.txt | grep -q '^CHECK power PASS$$'
 
-$(POWER_OUT)/ir/pifo_top/%/ir.log: $(POWER_OUT)/power_report.txt $(POWER_OUT)/ir/inputs.hash checks/ir.tcl
+$(POWER_OUT)/ir/pifo_top/%/ir.log: $(POWER_OUT)/power_report.txt $(POWER_OUT)/ir/inputs.hash checks/ir.tcl $(IR_BUMPS)
 	@rm -f $@
 	@mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) LIBERTY="$(POWER_CELL_LIBERTY) $(POWER_MACRO_LIBERTY) $(IR_PARTITION_VIEW)" DB=$(IR_TOP_DB) SPEF=$(IR_TOP_SPEF) \
 	  ACTIVITY=$(POWER_ACTIVITY_$*) SCOPE= \
-	  INSTANCE_POWER=$(POWER_OUT)/$*/ir_pifo_top.tsv FEED=bumps SUPPLY_V=$(IR_SUPPLY_V) OUT=$(@D) \
+	  INSTANCE_POWER=$(POWER_OUT)/$*/ir_pifo_top.tsv FEED=bumps BUMPS=$(IR_BUMPS) SUPPLY_V=$(IR_SUPPLY_V) OUT=$(@D) \
 	  $(POWER_OPENROAD) checks/ir.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@
 

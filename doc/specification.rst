@@ -949,11 +949,14 @@ Power grid and bumps
 
 Bumps lie on a 50 um grid over the whole block, in rows that alternate
 between VDD and VSS. The 176 um height holds four rows, so each rail has two
-rows across the short side, 100 um apart. M8 straps run under the bump rows
-and M9 straps alternate every 25 um, so each bump lands on an M8 and an M9
-strap of its own net. M7 straps run over the whole block, and the
-partitions' grids end on M6 with their supply pins there. Macro grids join
-each SRAM's M4 supply pins to the M5 straps.
+rows across the short side, 100 um apart, and a VDD row is shifted by half a
+pitch against a VSS row. The first VSS bump is at (14.2, 12.12) um, which
+gives 34 VDD and 36 VSS bumps. M8 and M9 are thin (about 0.4 ohm a square)
+and no wider than 2 um, so the drop depends on how many straps share a
+bump's current. Both are meshes of 1.8 um straps, placed so that each bump
+lies on an M8 and an M9 strap of its own net. M7 straps run over the whole
+block, and the partitions' grids end on M6 with their supply pins there.
+Macro grids join each SRAM's M4 supply pins to the M5 straps.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -991,14 +994,14 @@ each SRAM's M4 supply pins to the M5 straps.
      - joins the partitions' M6 pins
    * - pifo_top
      - M8
-     - 1.6
-     - 100
-     - one strap under each bump row
+     - 1.8
+     - 14.286 (100 / 7)
+     - a strap under each bump row
    * - pifo_top
      - M9
-     - 1.6
-     - 50
-     - rails alternate every 25 um
+     - 1.8
+     - 10
+     - a strap under each bump column
 
 A partition's straps thus leave 93% of M5 and 86% of M6 to the sublist
 buses, above the 80% required.

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/corners.tcl
-read_db $::env(LEVEL_DIR)/routed.odb
+read_db $::env(LEVEL_DIR)/eco.odb
 set_thread_count $::env(FLOW_THREADS)
 
 # fill every gap in the rows, taps stay where they are

@@ -81,6 +81,11 @@ pifo_partition_FAST_MACRO_LIBS := $(pifo_partition_RAM_LIBS)
 pifo_partition_ROUTING_ADJUSTMENT := M2-M6 0.25
 pifo_partition_GDS := $(CELL_GDS)
 
+# sign-off extracts again and times each corner alone, so the last repair keeps
+# margins: slew for the flops that drive a whole entry, hold for flat timing
+pifo_partition_ECO_MARGINS := ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
+pifo_top_ECO_MARGINS := ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12
+
 pifo_top_FAST_MACRO_LIBS := $(pifo_top_RAM_LIBS) $(PARTITION_OUT)/views/pifo_partition_ff.lib
 pifo_top_ROUTING_ADJUSTMENT := M2-M7 0.25
 pifo_top_GDS := $(CELL_GDS) $(PARTITION_OUT)/final.gds
@@ -263,8 +268,20 @@ $(FLOW_OUT)/$(1)/routed.odb: $(FLOW_OUT)/$(1)/routed.hash
 	  || { tail -20 $(FLOW_OUT)/$(1)/detail_route.log; exit 1; }
 	@grep -E 'DRT-0199|Number of violations' $(FLOW_OUT)/$(1)/detail_route.log | tail -2
 
-$(FLOW_OUT)/$(1)/final.hash: FORCE $(FLOW_OUT)/$(1)/routed.odb
-	$$(call checksum,$(FLOW_OUT)/$(1)/routed.odb $(FLOW_DIR)/finish.tcl $$($(1)_CORNER_FILES),$(FILL_CELLS))
+# last repairs on the routed database, timed on its own extraction
+$(FLOW_OUT)/$(1)/eco.hash: FORCE $(FLOW_OUT)/$(1)/routed.odb
+	$$(call checksum,$(FLOW_OUT)/$(1)/routed.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $$($(1)_CORNER_FILES),$($(1)_ECO_MARGINS) $(DROUTE_END_ITER))
+
+$(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.hash
+	@echo "$(1): eco"
+	@$$($(1)_BACKEND_ENV) $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_OUT)/$(1)/eco_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1)/eco_extract.log; exit 1; }
+	@$$($(1)_BACKEND_ENV) $($(1)_ECO_MARGINS) $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_OUT)/$(1)/eco.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1)/eco.log; exit 1; }
+	@grep -E '^(summary|eco:)|Number of violations' $(FLOW_OUT)/$(1)/eco.log | tail -4
+
+$(FLOW_OUT)/$(1)/final.hash: FORCE $(FLOW_OUT)/$(1)/eco.odb
+	$$(call checksum,$(FLOW_OUT)/$(1)/eco.odb $(FLOW_DIR)/finish.tcl $$($(1)_CORNER_FILES),$(FILL_CELLS))
 
 $(FLOW_OUT)/$(1)/final.odb $(FLOW_OUT)/$(1)/final.def $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/$(1)/final.spef &: $(FLOW_OUT)/$(1)/final.hash
 	@echo "$(1): fill and final timing"
@@ -287,6 +304,13 @@ endef
 $(eval $(call backend_rules,pifo_partition))
 $(eval $(call backend_rules,pifo_top))
 
+# bump positions of the top, checked against its M8 and M9 straps and against
+# the feed points that sign-off is given
+$(TOP_OUT)/bumps.tsv: $(TOP_OUT)/final.odb $(FLOW_DIR)/bumps.py $(FLOW_DIR)/pifo_top.toml signoff/pifo_top.toml
+	@$(OPENROAD_PYTHON) $(FLOW_DIR)/bumps.py --db $< --settings $(FLOW_DIR)/pifo_top.toml --out $@.tmp \
+	  --signoff signoff/pifo_top.toml 2>&1 | grep -v '^swig/python'; test $${PIPESTATUS[0]} -eq 0
+	@mv $@.tmp $@
+
 synth-partition: $(PARTITION_OUT)/synth.v
 floorplan-partition: $(PARTITION_OUT)/pdn.odb
 place-partition: $(PARTITION_OUT)/placed.odb $(pifo_partition_REPORTS)
@@ -299,7 +323,7 @@ synth-top: $(TOP_OUT)/synth.v
 floorplan-top: $(TOP_OUT)/pdn.odb
 place-top: $(TOP_OUT)/placed.odb $(pifo_top_REPORTS)
 route-top: $(TOP_OUT)/final.odb
-gds-top: $(TOP_OUT)/final.gds
+gds-top: $(TOP_OUT)/final.gds $(TOP_OUT)/bumps.tsv
 
 # partition through global placement, held to its constraints, macros and supplies
 ci-flow: $(PARTITION_OUT)/scan_chains.odb

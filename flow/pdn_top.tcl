@@ -13,10 +13,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 
-# bump rows 50 um apart alternate between the nets. M8 runs under each row and M9
-# alternates every 25 um, so each bump lands on M8 and M9 straps of its own net.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 48.4 -pitch 100 -offset 10.06
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.14
+# bump rows 50 um apart alternate between the nets, and each net's bumps are
+# 50 um apart along a row. M8 and M9 are meshes of the widest straps that the
+# rules allow (2 um), placed so that every bump lies on an M9 strap and an M8
+# strap of its own net. M8 and M9 are thin, so the drop follows the number of
+# straps that share a bump's current.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 5.343 -pitch 14.286 -offset 9.96
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 3.2 -pitch 10 -offset 12.04
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -3,6 +3,25 @@ design = "design.json"
 patience = 4
 related_clocks = [["core_clk", "axi_clk"]]
 
+# the grid is fed at its bumps, one point on the M9 strap under each (flow/bumps.py
+# writes the same list and checks it against this one)
+power.sources.VDD = [
+  ["M9", 39.2, 62.12], ["M9", 89.2, 62.12], ["M9", 139.2, 62.12], ["M9", 189.2, 62.12], ["M9", 239.2, 62.12], ["M9", 289.2, 62.12],
+  ["M9", 339.2, 62.12], ["M9", 389.2, 62.12], ["M9", 439.2, 62.12], ["M9", 489.2, 62.12], ["M9", 539.2, 62.12], ["M9", 589.2, 62.12],
+  ["M9", 639.2, 62.12], ["M9", 689.2, 62.12], ["M9", 739.2, 62.12], ["M9", 789.2, 62.12], ["M9", 839.2, 62.12], ["M9", 39.2, 162.12],
+  ["M9", 89.2, 162.12], ["M9", 139.2, 162.12], ["M9", 189.2, 162.12], ["M9", 239.2, 162.12], ["M9", 289.2, 162.12], ["M9", 339.2, 162.12],
+  ["M9", 389.2, 162.12], ["M9", 439.2, 162.12], ["M9", 489.2, 162.12], ["M9", 539.2, 162.12], ["M9", 589.2, 162.12], ["M9", 639.2, 162.12],
+  ["M9", 689.2, 162.12], ["M9", 739.2, 162.12], ["M9", 789.2, 162.12], ["M9", 839.2, 162.12]
+]
+power.sources.VSS = [
+  ["M9", 14.2, 12.12], ["M9", 64.2, 12.12], ["M9", 114.2, 12.12], ["M9", 164.2, 12.12], ["M9", 214.2, 12.12], ["M9", 264.2, 12.12],
+  ["M9", 314.2, 12.12], ["M9", 364.2, 12.12], ["M9", 414.2, 12.12], ["M9", 464.2, 12.12], ["M9", 514.2, 12.12], ["M9", 564.2, 12.12],
+  ["M9", 614.2, 12.12], ["M9", 664.2, 12.12], ["M9", 714.2, 12.12], ["M9", 764.2, 12.12], ["M9", 814.2, 12.12], ["M9", 864.2, 12.12],
+  ["M9", 14.2, 112.12], ["M9", 64.2, 112.12], ["M9", 114.2, 112.12], ["M9", 164.2, 112.12], ["M9", 214.2, 112.12], ["M9", 264.2, 112.12],
+  ["M9", 314.2, 112.12], ["M9", 364.2, 112.12], ["M9", 414.2, 112.12], ["M9", 464.2, 112.12], ["M9", 514.2, 112.12], ["M9", 564.2, 112.12],
+  ["M9", 614.2, 112.12], ["M9", 664.2, 112.12], ["M9", 714.2, 112.12], ["M9", 764.2, 112.12], ["M9", 814.2, 112.12], ["M9", 864.2, 112.12]
+]
+
 [files]
 synth = "build/flow/pifo_top/synth.v"
 odb = "build/flow/pifo_top/final.odb"
