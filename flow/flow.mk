@@ -86,6 +86,12 @@ pifo_partition_GDS := $(CELL_GDS)
 pifo_partition_ECO_MARGINS := ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
 pifo_top_ECO_MARGINS := ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12
 
+# at the top, hold buffers for the scan inputs share wires with functional
+# paths, so the ECO's setup repair stalls there; the last setup misses move
+# from RVT to LVT after extraction, and a swap that costs a hold path its
+# margin is undone
+pifo_top_VT_SWAP := SWAP_SETUP_MARGIN=10 SWAP_HOLD_MARGIN=8
+
 pifo_top_FAST_MACRO_LIBS := $(pifo_top_RAM_LIBS) $(PARTITION_OUT)/views/pifo_partition_ff.lib
 pifo_top_ROUTING_ADJUSTMENT := M2-M7 0.25
 pifo_top_GDS := $(CELL_GDS) $(PARTITION_OUT)/final.gds
@@ -276,18 +282,22 @@ $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.hash
 	@echo "$(1): eco"
 	@$$($(1)_BACKEND_ENV) $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_OUT)/$(1)/eco_extract.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(1)/eco_extract.log; exit 1; }
-	@$$($(1)_BACKEND_ENV) $($(1)_ECO_MARGINS) $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_OUT)/$(1)/eco.log 2>&1 \
+	@$$($(1)_BACKEND_ENV) $($(1)_ECO_MARGINS) ECO_SESSION_LOG=$(FLOW_OUT)/$(1)/eco_session.log \
+	  $(OPENROAD) -log $(FLOW_OUT)/$(1)/eco_session.log $(FLOW_DIR)/eco.tcl > $(FLOW_OUT)/$(1)/eco.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(1)/eco.log; exit 1; }
 	@grep -E '^(summary|eco:)|Number of violations' $(FLOW_OUT)/$(1)/eco.log | tail -4
 
 $(FLOW_OUT)/$(1)/final.hash: FORCE $(FLOW_OUT)/$(1)/eco.odb
-	$$(call checksum,$(FLOW_OUT)/$(1)/eco.odb $(FLOW_DIR)/finish.tcl $$($(1)_CORNER_FILES),$(FILL_CELLS))
+	$$(call checksum,$(FLOW_OUT)/$(1)/eco.odb $(FLOW_DIR)/finish.tcl $(if $($(1)_VT_SWAP),$(FLOW_DIR)/vt_swap.tcl) $$($(1)_CORNER_FILES),$(FILL_CELLS) $($(1)_VT_SWAP))
 
 $(FLOW_OUT)/$(1)/final.odb $(FLOW_OUT)/$(1)/final.def $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/$(1)/final.spef &: $(FLOW_OUT)/$(1)/final.hash
 	@echo "$(1): fill and final timing"
 	@$$($(1)_BACKEND_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/$(1)/finish.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(1)/finish.log; exit 1; }
 	@grep -E '^(summary|clock)' $(FLOW_OUT)/$(1)/finish.log
+$(if $($(1)_VT_SWAP),	@$$($(1)_BACKEND_ENV) $($(1)_VT_SWAP) $(OPENROAD) $(FLOW_DIR)/vt_swap.tcl > $(FLOW_OUT)/$(1)/vt_swap.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1)/vt_swap.log; exit 1; }
+	@grep -E '^(summary|vt swap)' $(FLOW_OUT)/$(1)/vt_swap.log)
 
 $(FLOW_OUT)/$(1)/gds.hash: FORCE $(FLOW_OUT)/$(1)/final.def $($(1)_GDS)
 	$$(call checksum,$(FLOW_OUT)/$(1)/final.def $(FLOW_DIR)/gds.py $($(1)_MACRO_LEFS) $($(1)_GDS))

@@ -121,3 +121,14 @@ the named stage. A dash means the stage was not reached.
      - 0
      - 3,730 (routed, own cells)
      - routed_signoff.rst
+   * - ECO stage
+     - c675807 flow, a4293c1 RTL
+     - pifo_partition
+     - GDS, views, sign-off
+     - +10.4 (sign-off)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 3,808 (routed)
+     - eco_and_grid.rst

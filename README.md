@@ -86,7 +86,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, read where it lies.
 | `make sim` | every bench run on the RTL (Verilator) |
 | `make unit` | the partition unit bench with its directed scenarios |
 | `make place-partition place-top` | synthesis to placement of each level, with reports and pictures in build/flow/ |
-| `make gds-partition gds-top` | each level through clock tree, routing, fill, extraction and GDS, and the partition's views for the top |
+| `make gds-partition gds-top` | each level through clock tree, routing, an ECO round on the routed database (slew, setup and hold, timed on its own extraction), fill, extraction and GDS; the partition's views for the top; the top's bump list, checked against its straps and the sign-off feed points |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, and the checks below (hours) |
 | `make scan-shift four-state` | scan shift simulation of every chain in the final netlists; four-state Icarus simulation of the RTL through reset |
 | `make flat-timing clock-metrics design-metrics` | flat timing of both levels' final netlists with each instance's parasitics; insertion delay and skew; utilization, cell classes and SLVT share |
