@@ -79,7 +79,7 @@ $(POWER_OUT)/parasitics.hash: power-force
 	$(call power_checksum,$(POWER_TOP_SPEF) $(POWER_PARTITION_SPEF) $(POWER_TABLES),$(POWER_TABLES))
 
 $(POWER_OUT)/ir/inputs.hash: power-force
-	$(call power_checksum,$(IR_TOP_DB) $(IR_PARTITION_DB) $(IR_TOP_SPEF) $(IR_PARTITION_SPEF) $(IR_PARTITION_VIEW))
+	$(call power_checksum,$(IR_TOP_DB) $(IR_PARTITION_DB) $(IR_TOP_SPEF) $(IR_PARTITION_SPEF) $(IR_PARTITION_VIEW) $(IR_BUMPS))
 
 # the fakeram views charge a placeholder energy on every clock edge, so the
 # run-time copies drop their internal power and the macros count by duty instead
@@ -149,7 +149,7 @@ power:
 	@cat $(POWER_OUT)/power_report.txt
 	@tail -1 $(POWER_OUT)/power_report.txt | grep -q '^CHECK power PASS$$'
 
-$(POWER_OUT)/ir/pifo_top/%/ir.log: $(POWER_OUT)/power_report.txt $(POWER_OUT)/ir/inputs.hash checks/ir.tcl $(IR_BUMPS)
+$(POWER_OUT)/ir/pifo_top/%/ir.log: $(POWER_OUT)/power_report.txt $(POWER_OUT)/ir/inputs.hash checks/ir.tcl
 	@rm -f $@
 	@mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) LIBERTY="$(POWER_CELL_LIBERTY) $(POWER_MACRO_LIBERTY) $(IR_PARTITION_VIEW)" DB=$(IR_TOP_DB) SPEF=$(IR_TOP_SPEF) \

@@ -112,7 +112,8 @@ Plan review
      - serious
      - The top takes 2.0% and a partition 0.4% of the 2.4% at full load,
        measured at SS, with straps checked by a drop run at placement.
-     - IR at both levels, at placement and at sign-off (not yet run)
+     - make ir on the routed layouts: top 1.59%, partition 0.24% at 1.25 x
+       full load, after the top's M8 and M9 became meshes
    * - R9
      - The fakeram Liberty charges 1.345 pJ per clock edge on top of the
        macro power figure, so a 64x256 at 75% duty reads 3.4 mW instead of

@@ -140,11 +140,13 @@ only.
    * - Item
      - Value
    * - bump coordinates
-     - not yet measured (final layout)
+     - 34 VDD and 36 VSS bumps, listed as power.sources in
+       signoff/pifo_top.toml and written by flow/bumps.py
    * - power at full load, idle and one port (SS)
-     - not yet measured (routed netlist)
+     - 53.47, 5.17 and 17.19 mW with macros (make power)
    * - static IR drop inside the block at full load
-     - at most 2.4% (2.0% top, 0.4% partition), not yet measured
+     - at most 2.4% (2.0% top, 0.4% partition); measured 1.27% top and
+       0.19% partition (make ir, 1.59% and 0.24% at 1.25 x full load)
 
 The IR budget covers the drop from the bumps to the cells. The package and
 bump drop are outside it.

@@ -1022,18 +1022,19 @@ and bumps.
    * - pifo_top (bumps to partition pins)
      - 2.0%
      - 12.6 mV
-     - not yet measured (placement and sign-off)
+     - 1.59% at 1.25 x full load (8.0 mV at full load, VSS)
    * - pifo_partition (pins to cells)
      - 0.4%
      - 2.5 mV
-     - not yet measured (placement and sign-off)
+     - 0.24% at 1.25 x full load (1.2 mV at full load, VSS)
    * - total
      - 2.4%
      - 15.1 mV
      -
 
-The strap widths above are the first sizing and are checked by a drop run
-at placement.
+The first grid, with one M8 strap under each bump row, dropped 3.3% at the
+top. The meshes above were sized from that run and measured on the routed
+layout.
 
 Timing budgets
 ==============

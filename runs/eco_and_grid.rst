@@ -119,3 +119,84 @@ clock gates, and moves a cell back if a hold path through it then has less
 than 8 ps. The remaining -9.2 ps path ends at a clock gate's enable
 (partition deq_rank[0] through the rank comparator of the slice), whose cells
 are already LVT.
+
+Checks on these layouts
+-----------------------
+
+``signoff run signoff/pifo_top.toml -j 10`` on the top of this session had
+not finished at landing. Up to then it had passed lock, size, structure
+(with the reserved descriptor flags listed), design, equiv, bench (16 runs),
+coverage, gatesim (24 runs, with assertions off until the first core reset),
+mutants, rtl, placement, crossings (with the scan inputs listed as
+static), drc, lvs and grid. Its timing reports, written before the verdicts:
+
+.. list-table:: Top sign-off timing (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func SS
+     - -9.2
+     - -2.2
+   * - func FF
+     - +256.5
+     - -12.2
+   * - func, capture and shift TT
+     - +195.5 (shift +3,890)
+     - -1.3
+
+Slew at SS: 3 pins over 320 ps, the worst 348.7 ps.
+
+The project's own checks on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - make scan-shift
+     - pass: 16 chains of 197 to 201 flops in the partition, 76 chains of 80
+       to 327 in the top, no SRAM enable while shifting
+   * - make four-state
+     - pass: no unknown control output in 2,423 cycles
+   * - make design-metrics
+     - pass: 141,142 placed cells (4 x 28,967 + 25,274), SLVT 0%
+   * - make gated-share-final
+     - pass: 98.6% (16,053 of 16,276 flops)
+   * - make power
+     - pass: standard cells 3.63, 9.67 and 27.93 mW (13.0% and 34.6% of full
+       load); block 5.17, 17.19 and 53.47 mW; only port 0's three macros
+       enabled with port 0 active, none at idle
+   * - make flat-timing
+     - fail: hold -12.2 ps at FF in every mode; at SS setup +8.4 ps and hold
+       +1.2 ps
+
+runs/pifo_top_mesh.png is the top after placement in this run; the M9 mesh
+(purple, pairs every 10 um) covers most of the picture. The picture in the
+README is from the routed sign-off run, before the mesh.
+
+The drop at 1.25 x full load on these layouts (make ir; the top's three
+sessions were started by hand with the make rule's commands, because the rule
+then pulled the flow back in through the bump list, which is now fixed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Idle VDD / VSS
+     - One port VDD / VSS
+     - Full load VDD / VSS
+     - Share
+   * - pifo_top
+     - 0.90% / 1.08%
+     - 1.48% / 1.26%
+     - 1.52% / 1.59%
+     - 2.0%
+   * - pifo_partition
+     - 0.01% / 0.01%
+     - 0.23% / 0.24%
+     - 0.23% / 0.24%
+     - 0.4%
+
+The worst top nodes remain the partitions' supply pins.

@@ -132,3 +132,14 @@ the named stage. A dash means the stage was not reached.
      - 0
      - 3,808 (routed)
      - eco_and_grid.rst
+   * - ECO stage and mesh
+     - 757e923 flow (eco stage bypassed), a4293c1 RTL
+     - pifo_top
+     - GDS, sign-off started
+     - -9.2 (sign-off report, after VT swap)
+     - -11.9 (flow)
+     - -12.2 (FF)
+     - 0
+     - 0
+     - 3,839 (routed, own cells)
+     - eco_and_grid.rst

@@ -11,26 +11,31 @@ The block has four partitions under one top and twelve SRAM macros.
 
 ![pifo_top after placement](runs/pifo_top_placed.png)
 
-*pifo_top after placement (880.2 x 176.04 um): the control region at the west
-end, then four slices, each a flow-table macro, its rank-ALU column and its
-partition against the north edge.*
+*pifo_top after placement (880.2 x 176.04 um), from the routed sign-off run
+before the M8 and M9 meshes: the control region at the west end, then four
+slices, each a flow-table macro, its rank-ALU column and its partition against
+the north edge. runs/pifo_top_mesh.png shows the current grid.*
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `a4293c1` (the
-bench and sign-off configurations have changed since, the RTL has not), and
-with it the outline of 880.20 x 176.04 um. Both levels have been routed to GDS
-on the frozen RTL and judged by `signoff`. Figures below come from the runs
-named in each row, on the layouts built with the flow of commit `fdbdcf8`
-and the RTL of `a4293c1`; runs/routed_signoff.rst has the record.
+The partition is **signed off**; the top is **not**. The RTL is frozen at
+commit `a4293c1`, and with it the outline of 880.20 x 176.04 um. Figures below
+come from the runs named in each row (runs/eco_and_grid.rst): the partition's
+layout was built with the flow of commit `c675807`, and the top's with the
+flow of `757e923`, except that its eco stage was bypassed (the stage stopped
+on a router error, and the routed database was taken in its place).
 
-`signoff run` on the partition passes every check but two: setup misses by
-15.4 ps at SS on six reset paths from core_rst_n, and nine pins exceed the
-320 ps slew limit by up to 4.1 ps (runs/routed_signoff.rst). The top's run is
-had not finished when this commit landed; runs/routed_signoff.rst lists what
-it had found. The top's IR drop (3.3% at 1.25 x full load against its 2.0%
-share, an estimate before detailed routing) is the largest open item. Every open
-item stands in signoff/pending with its figure.
+`signoff run signoff/pifo_partition.toml` ends in SIGNOFF PASS (27 checks,
+runs/pifo_partition_signoff.txt). The eco stage on the routed partition took
+setup from -15.4 to +10.4 ps and removed the nine slew misses.
+
+The top's sign-off run had not finished at landing; runs/eco_and_grid.rst
+lists what it had passed. Its layout misses hold by 12.2 ps at FF on the scan
+inputs that the eco stage was to repair, and setup by 9.2 ps at SS on a clock
+gate's enable in the flow's timing (+8.4 ps in flat timing). The top's power
+grid is now a mesh on M8 and M9, fed at the 70 bumps listed in its sign-off
+configuration, and its static drop at 1.25 x full load is 1.59% against its
+2.0% share (0.24% in the partition). Every open item stands in signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,21 +45,21 @@ item stands in signoff/pending with its figure.
 | mutants caught, top, all / control | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | signoff pifo_top |
 | mutants caught, partition, all / control | 85% / 70% | 93.3% / 95% | signoff pifo_partition |
 | RTL line / branch coverage | 90% / 90% | 100% / 100% (partition), 100% / 99.75% (top), with written exclusions | signoff coverage, both levels (in CI) |
-| placed cells, whole block (taps and fill aside) | about 109,000 | 139,524 (4 x 28,942 + 23,756) | make design-metrics |
+| placed cells, whole block (taps and fill aside) | about 109,000 | 141,142 (4 x 28,967 + 25,274), 6,068 of them hold buffers at the top | make design-metrics |
 | partition cells after synthesis | nearest 23,000 (40 to 64 sublists) | 27,671 with 40 sublists | signoff pifo_partition size |
-| partition setup / hold, every mode, SS and FF | closed | setup -15.4 ps at SS in func and capture (six reset paths), hold +5.1 ps at FF, shift +3.9 ns | signoff pifo_partition |
-| top setup / hold, every mode, SS and FF | closed | not complete at landing: capture SS setup +64.3 ps / hold +31.3 ps, func and capture FF setup +546 ps / hold +11.1 ps, TT met (partial sign-off run) | signoff pifo_top |
-| flat timing, both levels, every mode, SS and FF | closed | func SS: setup +16.9 ps, hold -8.3 ps (scan inputs of four top flops in slice 2); the other five sessions did not finish before landing | make flat-timing |
-| slew, capacitance, fanout | within Liberty and SDC limits | partition: 9 pins at up to 324.1 ps against 320 ps (SS); top: not complete at landing | signoff electrical |
+| partition setup / hold, every mode, SS and FF | closed | setup +10.4 ps (SS), hold +8.8 ps (FF), shift setup +3.95 ns | signoff pifo_partition (PASS) |
+| top setup / hold, every mode, SS and FF | closed | func SS setup -9.2 ps, hold -2.2 ps; FF hold -12.2 ps; TT setup +195.5 ps, hold -1.3 ps (eco stage bypassed in this layout) | signoff pifo_top timing reports (run not finished at landing) |
+| flat timing, both levels, every mode, SS and FF | closed | SS: setup +8.4 ps, hold +1.2 ps; FF: hold -12.2 ps in every mode (scan-input and AXI paths, the eco repair that the top missed) | make flat-timing |
+| slew, capacitance, fanout | within Liberty and SDC limits | partition: none over; top: 3 pins over 320 ps at SS, up to 348.7 ps | signoff electrical (partition), signoff pifo_top timing reports |
 | partition utilization at placement start | 54% | 54.4% | flow floorplan check |
-| flops behind clock gates | at least 92% | 98.6% of the block (register-group gates alone: top 93.5%, partition 82.3%) | make gated-share-final |
+| flops behind clock gates | at least 92% | 98.6% of the block, 16,053 of 16,276 (register-group gates alone: top 93.5%, partition 82.3%) | make gated-share-final |
 | SLVT share of cells | at most 28% | 0% (RVT and LVT only) | make design-metrics |
-| idle / one-port standard-cell power against full load | 15% / 40% | 12.5% / 34.2% (3.49, 9.52 and 27.82 mW of standard cells; block 5.03, 17.05 and 53.37 mW with macros) | make power |
+| idle / one-port standard-cell power against full load | 15% / 40% | 13.0% / 34.6% (3.63, 9.67 and 27.93 mW of standard cells; block 5.17, 17.19 and 53.47 mW with macros) | make power |
 | SRAM enables, idle / one port | none / that port's only | none at idle; with port 0 active, only its flow table and two sublist macros | make power |
-| static IR drop at 1.25 x full load, top / partition | 2.0% / 0.4% | 3.33% / 0.22% (estimate: top before detailed routing with placement parasitics, routed partition); the run on the final top did not finish before landing | make ir |
-| scan chains shift, SRAMs held off in shift | every chain | 76 chains (80 to 327 flops), 16 per partition, no SRAM enable while shifting | make scan-shift |
+| static IR drop at 1.25 x full load, top / partition | 2.0% / 0.4% | 1.59% (VSS) and 1.52% (VDD) from the 70 bumps / 0.24%, on the routed layouts of runs/eco_and_grid.rst | make ir (the top's three sessions run with its commands by hand) |
+| scan chains shift, SRAMs held off in shift | every chain | 76 chains (80 to 327 flops), 16 per partition (197 to 201), no SRAM enable while shifting | make scan-shift |
 | no unknown control output after reset (four-state) | none | none in 2,423 cycles | make four-state |
-| DRC / LVS | no class beyond a stock block's | partition: drc and lvs pass; top: see runs/routed_signoff.rst | signoff drc, lvs |
+| DRC / LVS | no class beyond a stock block's | pass at both levels | signoff drc, lvs |
 
 Capacity is 320 descriptors per port (8 per sublist, 40 sublists), and
 sublists are never merged. Both depart from the requirements' Function section
