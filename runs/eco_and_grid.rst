@@ -128,7 +128,7 @@ not finished at landing. Up to then it had passed lock, size, structure
 (with the reserved descriptor flags listed), design, equiv, bench (16 runs),
 coverage, gatesim (24 runs, with assertions off until the first core reset),
 mutants, rtl, placement, crossings (with the scan inputs listed as
-static), drc, lvs and grid. Its timing reports, written before the verdicts:
+static), drc, lvs, grid and power (block power from its own run, each partition at 6.452 mW). Its timing reports, written before the verdicts:
 
 .. list-table:: Top sign-off timing (ps)
    :header-rows: 1

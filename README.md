@@ -23,7 +23,10 @@ commit `a4293c1`, and with it the outline of 880.20 x 176.04 um. Figures below
 come from the runs named in each row (runs/eco_and_grid.rst): the partition's
 layout was built with the flow of commit `c675807`, and the top's with the
 flow of `757e923`, except that its eco stage was bypassed (the stage stopped
-on a router error, and the routed database was taken in its place).
+on a router error, and the routed database was taken in its place). The eco
+stage has changed since `c675807`, so a rebuild from this commit runs it
+again on the partition as well, and `make signoff` has not yet been run end to
+end from a clean checkout.
 
 `signoff run signoff/pifo_partition.toml` ends in SIGNOFF PASS (27 checks,
 runs/pifo_partition_signoff.txt). The eco stage on the routed partition took
@@ -35,7 +38,8 @@ inputs that the eco stage was to repair, and setup by 9.2 ps at SS on a clock
 gate's enable in the flow's timing (+8.4 ps in flat timing). The top's power
 grid is now a mesh on M8 and M9, fed at the 70 bumps listed in its sign-off
 configuration, and its static drop at 1.25 x full load is 1.59% against its
-2.0% share (0.24% in the partition). Every open item stands in signoff/pending with its figure.
+2.0% share (0.24% in the partition). Every open item stands in
+signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
