@@ -54,25 +54,36 @@ gated-share-final:
 	openroad -python -no_splash -exit flow/gated_share.py $(FLOW_OUT)/pifo_top/final.odb 92 \
 	  $(FLOW_OUT)/pifo_partition/final.odb
 
-# every level from its sources to GDS, then the sign-off command on each level
-# and the checks that it does not make; every step runs even after a failure,
-# and the summary names each one
+# every level from its sources to GDS, the sign-off command on each level and
+# the checks that it does not make. The partition's sign-off runs beside the
+# top's flow, and the top's beside the own checks, so that the whole fits in a
+# working day on 15 cores (8 flow threads with 6 sign-off jobs, then 8 sign-off
+# jobs with the checks). Every step runs even after a failure, and the summary
+# names each one.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_BESIDE_THREADS ?= 6
 OWN_CHECKS := scan-shift four-state flat-timing clock-metrics design-metrics power ir gated-share-final
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; summary=$(SIGNOFF_OUT)/summary.txt; : > $$summary; \
-	$(MAKE) gds-partition gds-top > $(SIGNOFF_OUT)/flow.log 2>&1 || status=1; \
-	echo "flow to GDS: $$(test $$status = 0 && echo PASS || echo FAIL)" >> $$summary; \
-	for level in pifo_partition pifo_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/$$level.log 2>&1; \
-	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$$level.log | tail -1); \
-	  echo "signoff $$level: $${verdict:-no verdict}" >> $$summary; \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
-	  echo "$$check: $$result" >> $$summary; \
-	done; \
-	cat $$summary; exit $$status
+	@out=$(SIGNOFF_OUT); rm -f $$out/*.result; \
+	level_signoff() { \
+	  $(SIGNOFF) run signoff/$$1.toml -j $$2 > $$out/$$1.log 2>&1; \
+	  verdict=$$(grep '^SIGNOFF ' $$out/$$1.log | tail -1); \
+	  echo "signoff $$1: $${verdict:-no verdict}" > $$out/$$1.result; }; \
+	own_checks() { \
+	  for check in $(OWN_CHECKS); do \
+	    if $(MAKE) $$check > $$out/$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	    echo "$$check: $$result" >> $$out/own_checks.result; \
+	  done; }; \
+	if $(MAKE) gds-partition > $$out/flow_partition.log 2>&1; then partition=PASS; else partition=FAIL; fi; \
+	level_signoff pifo_partition $(SIGNOFF_BESIDE_THREADS) & \
+	if $(MAKE) gds-top > $$out/flow_top.log 2>&1; then top=PASS; else top=FAIL; fi; \
+	level_signoff pifo_top $(SIGNOFF_THREADS) & \
+	own_checks & \
+	wait; \
+	{ echo "flow to GDS, pifo_partition: $$partition"; echo "flow to GDS, pifo_top: $$top"; \
+	  for level in pifo_partition pifo_top; do cat $$out/$$level.result 2>/dev/null || echo "signoff $$level: no result"; done; \
+	  cat $$out/own_checks.result 2>/dev/null || echo "own checks: no result"; } > $$out/summary.txt; \
+	cat $$out/summary.txt; \
+	! grep -qv -e ': PASS$$' -e ': SIGNOFF PASS' $$out/summary.txt

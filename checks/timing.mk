@@ -23,7 +23,7 @@ TIMING_SLVT_LIMIT_PCT := 28
 TIMING_MACROS := fakeram7_2048x39 fakeram7_64x256
 timing_corner_tag_ss := SS
 timing_corner_tag_ff := FF
-timing_liberty = $(foreach vt,LVT RVT,\
+timing_liberty = $(foreach vt,LVT RVT SLVT,\
   $(TIMING_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
   $(TIMING_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
   $(TIMING_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \

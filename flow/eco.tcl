@@ -88,79 +88,14 @@ dict for {name names} $nets_before {
     }
   }
 }
-# a new cell can take the access point of a neighbour's pin, which stops the
-# router (DRT-1231) on a net that kept its wires, so the nets of every cell that
-# abuts a changed one are routed again too
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE"} {
-    dict lappend rows [[$inst getBBox] yMin] $inst
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-set neighbours 0
-dict for {name state} [cell_states] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
-  }
-  set box [[$block findInst $name] getBBox]
-  if {![dict exists $rows [$box yMin]]} {
-    continue
-  }
-  foreach other [dict get $rows [$box yMin]] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - 200 || [$other_box xMin] > [$box xMax] + 200} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $nets [$net getName]]} {
-        dict set nets [$net getName] $net
-        incr neighbours
-      }
-    }
-  }
-}
-
-proc destroy_wires {nets} {
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-destroy_wires $nets
-puts "eco: $changed cells new or changed, $removed removed, [dict size $nets] nets to route again ($neighbours beside them)"
+puts "eco: $changed cells new or changed, $removed removed, [dict size $nets] nets to route again"
 global_route -end_incremental
 
-# should a pin still lose its access, its net is routed again and the router
-# runs once more
-set log $::env(ECO_SESSION_LOG)
-for {set attempt 1} {1} {incr attempt} {
-  set start [file size $log]
-  if {![catch {detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]} {
-    break
-  }
-  set stream [open $log]
-  seek $stream $start
-  set text [read $stream]
-  close $stream
-  set blocked {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict set blocked [[$iterm getNet] getName] [$iterm getNet]
-    }
-  }
-  if {$attempt >= 2 || ![dict size $blocked]} {
-    error "detailed route failed: $message"
-  }
-  puts "eco: [dict size $blocked] nets with a pin without access point are routed again"
-  destroy_wires $blocked
-}
+detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 write_db $::env(LEVEL_DIR)/eco.odb

@@ -19,6 +19,11 @@ corner_liberty = $(foreach vt,$(VT_TAGS),\
   $(foreach group,AO_%_$(1)_nldm_211120 INVBUF_%_$(1)_nldm_220122 OA_%_$(1)_nldm_211120 SIMPLE_%_$(1)_nldm_211120 SEQ_%_$(1)_nldm_220123,\
     $(FLOW_LIB)/asap7sc7p5t_$(subst %,$(vt)VT,$(group)).lib))
 SS_LIBERTY := $(call corner_liberty,SS)
+# SLVT serves only the top's last repairs, by swaps that keep every footprint
+flavour_liberty = $(foreach group,AO_%_$(2)_nldm_211120 INVBUF_%_$(2)_nldm_220122 OA_%_$(2)_nldm_211120 SIMPLE_%_$(2)_nldm_211120 SEQ_%_$(2)_nldm_220123,\
+  $(FLOW_LIB)/asap7sc7p5t_$(subst %,$(1)VT,$(group)).lib)
+SL_SS_LIBERTY := $(call flavour_liberty,SL,SS)
+SL_FF_LIBERTY := $(call flavour_liberty,SL,FF)
 FF_LIBERTY := $(call corner_liberty,FF)
 TT_LIBERTY := $(call corner_liberty,TT)
 DFF_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
@@ -84,17 +89,23 @@ pifo_partition_GDS := $(CELL_GDS)
 # sign-off extracts again and times each corner alone, so the last repair keeps
 # margins: slew for the flops that drive a whole entry, hold for flat timing
 pifo_partition_ECO_MARGINS := ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
-pifo_top_ECO_MARGINS := ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12
+pifo_top_ECO_MARGINS := ECO_SLEW_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=2
 
-# at the top, hold buffers for the scan inputs share wires with functional
-# paths, so the ECO's setup repair stalls there; the last setup misses move
-# from RVT to LVT after extraction, and a swap that costs a hold path its
-# margin is undone
-pifo_top_VT_SWAP := SWAP_SETUP_MARGIN=10 SWAP_HOLD_MARGIN=8
+# at the top, the eco stage first repairs by threshold-voltage swaps, which keep
+# the routing (flow/vt_repair.tcl: setup misses faster up to SLVT, hold misses
+# slower, slew drivers faster, each checked against the other corner); the
+# buffer ECO then takes only what the swaps leave, so that few cells move and
+# the router's pin access stays. A top ECO with 207 hold buffers had stopped on
+# DRT-1231 after 70 minutes of detailed routing.
+pifo_top_VT_REPAIR := VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3 VT_FAST_FLAVOURS="R L SL"
+pifo_top_SWAP_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+pifo_top_SWAP_SLOW := $(SL_SS_LIBERTY)
+pifo_top_SWAP_FAST := $(SL_FF_LIBERTY)
+pifo_top_SWAP_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 pifo_top_FAST_MACRO_LIBS := $(pifo_top_RAM_LIBS) $(PARTITION_OUT)/views/pifo_partition_ff.lib
 pifo_top_ROUTING_ADJUSTMENT := M2-M7 0.25
-pifo_top_GDS := $(CELL_GDS) $(PARTITION_OUT)/final.gds
+pifo_top_GDS := $(CELL_GDS) $(pifo_top_SWAP_GDS) $(PARTITION_OUT)/final.gds
 
 # the checksum file is rewritten only when the inputs or settings change, so a
 # stage reruns on new content and not on new dates
@@ -212,6 +223,13 @@ $(FLOW_OUT)/$(1)/placed.png: $(FLOW_OUT)/$(1)/placed.odb $(FLOW_DIR)/image.tcl $
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" -rd width=1600 -rd height=$($(1)_IMAGE_HEIGHT) >> $(FLOW_OUT)/$(1)/image.log 2>&1
 	@test -s $$@
 
+# picture of the finished layout, from the final DEF
+$(FLOW_OUT)/$(1)/final.png: $(FLOW_OUT)/$(1)/final.def $(FLOW_DIR)/image.py
+	@echo "$(1): final layout picture"
+	@$$($(1)_ENV) klayout -zz -r $(FLOW_DIR)/image.py -rd layout=$(FLOW_OUT)/$(1)/final.def -rd image=$$@ \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $($(1)_MACRO_LEFS)" -rd width=1600 -rd height=$($(1)_IMAGE_HEIGHT) > $(FLOW_OUT)/$(1)/final_image.log 2>&1
+	@test -s $$@
+
 $(FLOW_OUT)/$(1)/floorplan_check.txt: $(FLOW_OUT)/$(1)/placed.odb $(FLOW_DIR)/check_floorplan.py $(FLOW_DIR)/$(1).toml
 	@$$($(1)_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/check_floorplan.py $(FLOW_OUT)/$(1)/placed.odb 2>&1 \
 	  | grep -v '^swig/python' > $$@.tmp; grep '^FAIL\|^floorplan' $$@.tmp; grep -q '^floorplan check: 0 failures' $$@.tmp
@@ -244,6 +262,11 @@ define backend_rules
 $(1)_BACKEND_ENV = $$($(1)_ENV) SDC=$(FLOW_OUT)/$(1)/flow.sdc \
   SLOW_LIBERTY="$(SS_LIBERTY) $($(1)_MACRO_LIBS)" FAST_LIBERTY="$(FF_LIBERTY) $($(1)_FAST_MACRO_LIBS)" \
   ROUTING_ADJUSTMENT="$($(1)_ROUTING_ADJUSTMENT)"
+# the eco and finish stages also time the flavours that swaps may bring in
+$(1)_LATE_ENV = $$($(1)_BACKEND_ENV) \
+  SLOW_LIBERTY="$(SS_LIBERTY) $($(1)_MACRO_LIBS) $($(1)_SWAP_SLOW)" \
+  FAST_LIBERTY="$(FF_LIBERTY) $($(1)_FAST_MACRO_LIBS) $($(1)_SWAP_FAST)"
+$(1)_SWAP_FILES = $(if $($(1)_VT_REPAIR),$(FLOW_DIR)/vt_repair.tcl $($(1)_SWAP_LEF) $($(1)_SWAP_SLOW) $($(1)_SWAP_FAST))
 $(1)_CORNER_FILES = $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_OUT)/$(1)/flow.sdc \
   $($(1)_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS)
 
@@ -275,37 +298,43 @@ $(FLOW_OUT)/$(1)/routed.odb: $(FLOW_OUT)/$(1)/routed.hash
 	@grep -E 'DRT-0199|Number of violations' $(FLOW_OUT)/$(1)/detail_route.log | tail -2
 
 # last repairs on the routed database, timed on its own extraction
-$(FLOW_OUT)/$(1)/eco.hash: FORCE $(FLOW_OUT)/$(1)/routed.odb
-	$$(call checksum,$(FLOW_OUT)/$(1)/routed.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $$($(1)_CORNER_FILES),$($(1)_ECO_MARGINS) $(DROUTE_END_ITER))
+$(FLOW_OUT)/$(1)/eco.hash: FORCE $(FLOW_OUT)/$(1)/routed.odb | $($(1)_SWAP_SLOW) $($(1)_SWAP_FAST)
+	$$(call checksum,$(FLOW_OUT)/$(1)/routed.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $$($(1)_CORNER_FILES) $$($(1)_SWAP_FILES),$($(1)_ECO_MARGINS) $(DROUTE_END_ITER) $($(1)_VT_REPAIR))
 
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.hash
 	@echo "$(1): eco"
 	@$$($(1)_BACKEND_ENV) $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_OUT)/$(1)/eco_extract.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(1)/eco_extract.log; exit 1; }
-	@$$($(1)_BACKEND_ENV) $($(1)_ECO_MARGINS) ECO_SESSION_LOG=$(FLOW_OUT)/$(1)/eco_session.log \
+$(if $($(1)_VT_REPAIR),	@rm -rf $(FLOW_OUT)/$(1)/eco_swapped && mkdir -p $(FLOW_OUT)/$(1)/eco_swapped
+	@cp $(FLOW_OUT)/$(1)/routed.spef $(FLOW_OUT)/$(1)/eco_swapped/routed.spef
+	@$$($(1)_LATE_ENV) $($(1)_VT_REPAIR) VT_DB=$(FLOW_OUT)/$(1)/routed.odb VT_SPEF=$(FLOW_OUT)/$(1)/routed.spef \
+	  VT_OUT_DB=$(FLOW_OUT)/$(1)/eco_swapped/routed.odb SWAP_LEF="$($(1)_SWAP_LEF)" \
+	  SWAP_SLOW_LIBERTY="$($(1)_SWAP_SLOW)" SWAP_FAST_LIBERTY="$($(1)_SWAP_FAST)" \
+	  $(OPENROAD) $(FLOW_DIR)/vt_repair.tcl > $(FLOW_OUT)/$(1)/vt_repair.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1)/vt_repair.log; exit 1; }
+	@grep -E '^(summary vt_(before|after)|vt moves)' $(FLOW_OUT)/$(1)/vt_repair.log
+)	@$$($(1)_LATE_ENV) $(if $($(1)_VT_REPAIR),LEVEL_DIR=$(FLOW_OUT)/$(1)/eco_swapped) $($(1)_ECO_MARGINS) \
 	  $(OPENROAD) -log $(FLOW_OUT)/$(1)/eco_session.log $(FLOW_DIR)/eco.tcl > $(FLOW_OUT)/$(1)/eco.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(1)/eco.log; exit 1; }
-	@grep -E '^(summary|eco:)|Number of violations' $(FLOW_OUT)/$(1)/eco.log | tail -4
+$(if $($(1)_VT_REPAIR),	@mv $(FLOW_OUT)/$(1)/eco_swapped/eco.odb $(FLOW_OUT)/$(1)/eco.odb
+)	@grep -E '^(summary|eco:)|Number of violations' $(FLOW_OUT)/$(1)/eco.log | tail -4
 
 $(FLOW_OUT)/$(1)/final.hash: FORCE $(FLOW_OUT)/$(1)/eco.odb
-	$$(call checksum,$(FLOW_OUT)/$(1)/eco.odb $(FLOW_DIR)/finish.tcl $(if $($(1)_VT_SWAP),$(FLOW_DIR)/vt_swap.tcl) $$($(1)_CORNER_FILES),$(FILL_CELLS) $($(1)_VT_SWAP))
+	$$(call checksum,$(FLOW_OUT)/$(1)/eco.odb $(FLOW_DIR)/finish.tcl $$($(1)_CORNER_FILES) $$($(1)_SWAP_FILES),$(FILL_CELLS))
 
 $(FLOW_OUT)/$(1)/final.odb $(FLOW_OUT)/$(1)/final.def $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/$(1)/final.spef &: $(FLOW_OUT)/$(1)/final.hash
 	@echo "$(1): fill and final timing"
-	@$$($(1)_BACKEND_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/$(1)/finish.log 2>&1 \
+	@$$($(1)_LATE_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/$(1)/finish.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(1)/finish.log; exit 1; }
 	@grep -E '^(summary|clock)' $(FLOW_OUT)/$(1)/finish.log
-$(if $($(1)_VT_SWAP),	@$$($(1)_BACKEND_ENV) $($(1)_VT_SWAP) $(OPENROAD) $(FLOW_DIR)/vt_swap.tcl > $(FLOW_OUT)/$(1)/vt_swap.log 2>&1 \
-	  || { tail -20 $(FLOW_OUT)/$(1)/vt_swap.log; exit 1; }
-	@grep -E '^(summary|vt swap)' $(FLOW_OUT)/$(1)/vt_swap.log)
 
 $(FLOW_OUT)/$(1)/gds.hash: FORCE $(FLOW_OUT)/$(1)/final.def $($(1)_GDS)
-	$$(call checksum,$(FLOW_OUT)/$(1)/final.def $(FLOW_DIR)/gds.py $($(1)_MACRO_LEFS) $($(1)_GDS))
+	$$(call checksum,$(FLOW_OUT)/$(1)/final.def $(FLOW_DIR)/gds.py $($(1)_MACRO_LEFS) $($(1)_SWAP_LEF) $($(1)_GDS))
 
 $(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/gds.hash
 	@echo "$(1): stream out"
 	@klayout -zz -r $(FLOW_DIR)/gds.py -rd tech=$(KLAYOUT_TECH) -rd design=$(1) \
-	  -rd layout_def=$(FLOW_OUT)/$(1)/final.def -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" \
+	  -rd layout_def=$(FLOW_OUT)/$(1)/final.def -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($(1)_SWAP_LEF) $($(1)_MACRO_LEFS)" \
 	  -rd gds_files="$($(1)_GDS)" -rd allow_empty="fakeram7_.*" -rd out=$$@ \
 	  > $(FLOW_OUT)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/$(1)/gds.log; rm -f $$@; exit 1; }
 	@tail -1 $(FLOW_OUT)/$(1)/gds.log
