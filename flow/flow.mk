@@ -89,14 +89,14 @@ pifo_partition_GDS := $(CELL_GDS)
 # sign-off extracts again and times each corner alone, so the last repair keeps
 # margins: slew for the flops that drive a whole entry, hold for flat timing
 pifo_partition_ECO_MARGINS := ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
-pifo_top_ECO_MARGINS := ECO_SLEW_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=2
 
-# at the top, the eco stage first repairs by threshold-voltage swaps, which keep
+# at the top, the eco stage repairs by threshold-voltage swaps alone, which keep
 # the routing (flow/vt_repair.tcl: setup misses faster up to SLVT, hold misses
-# slower, slew drivers faster, each checked against the other corner); the
-# buffer ECO then takes only what the swaps leave, so that few cells move and
-# the router's pin access stays. A top ECO with 207 hold buffers had stopped on
-# DRT-1231 after 70 minutes of detailed routing.
+# slower, slew drivers faster, each checked against the other corner). The
+# buffer ECO of eco.tcl does not run there: reloaded in the router, the routed
+# top shows 720 M1 and M2 spacing violations that no iteration removes, with 5
+# new cells as with 207, and one such run stopped on DRT-1231 after 70 minutes.
+pifo_top_ECO_BUFFERS := none
 pifo_top_VT_REPAIR := VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3 VT_FAST_FLAVOURS="R L SL"
 pifo_top_SWAP_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 pifo_top_SWAP_SLOW := $(SL_SS_LIBERTY)
@@ -299,26 +299,26 @@ $(FLOW_OUT)/$(1)/routed.odb: $(FLOW_OUT)/$(1)/routed.hash
 
 # last repairs on the routed database, timed on its own extraction
 $(FLOW_OUT)/$(1)/eco.hash: FORCE $(FLOW_OUT)/$(1)/routed.odb | $($(1)_SWAP_SLOW) $($(1)_SWAP_FAST)
-	$$(call checksum,$(FLOW_OUT)/$(1)/routed.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $$($(1)_CORNER_FILES) $$($(1)_SWAP_FILES),$($(1)_ECO_MARGINS) $(DROUTE_END_ITER) $($(1)_VT_REPAIR))
+	$$(call checksum,$(FLOW_OUT)/$(1)/routed.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $$($(1)_CORNER_FILES) $$($(1)_SWAP_FILES),$($(1)_ECO_MARGINS) $(DROUTE_END_ITER) $($(1)_VT_REPAIR) $($(1)_ECO_BUFFERS))
 
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.hash
 	@echo "$(1): eco"
 	@$$($(1)_BACKEND_ENV) $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_OUT)/$(1)/eco_extract.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(1)/eco_extract.log; exit 1; }
-$(if $($(1)_VT_REPAIR),	@rm -rf $(FLOW_OUT)/$(1)/eco_swapped && mkdir -p $(FLOW_OUT)/$(1)/eco_swapped
+$(if $($(1)_VT_REPAIR),$(if $($(1)_ECO_BUFFERS),,	@rm -rf $(FLOW_OUT)/$(1)/eco_swapped && mkdir -p $(FLOW_OUT)/$(1)/eco_swapped
 	@cp $(FLOW_OUT)/$(1)/routed.spef $(FLOW_OUT)/$(1)/eco_swapped/routed.spef
-	@$$($(1)_LATE_ENV) $($(1)_VT_REPAIR) VT_DB=$(FLOW_OUT)/$(1)/routed.odb VT_SPEF=$(FLOW_OUT)/$(1)/routed.spef \
-	  VT_OUT_DB=$(FLOW_OUT)/$(1)/eco_swapped/routed.odb SWAP_LEF="$($(1)_SWAP_LEF)" \
+)	@$$($(1)_LATE_ENV) $($(1)_VT_REPAIR) VT_DB=$(FLOW_OUT)/$(1)/routed.odb VT_SPEF=$(FLOW_OUT)/$(1)/routed.spef \
+	  VT_OUT_DB=$(FLOW_OUT)/$(1)/$(if $($(1)_ECO_BUFFERS),eco.odb,eco_swapped/routed.odb) SWAP_LEF="$($(1)_SWAP_LEF)" \
 	  SWAP_SLOW_LIBERTY="$($(1)_SWAP_SLOW)" SWAP_FAST_LIBERTY="$($(1)_SWAP_FAST)" \
 	  $(OPENROAD) $(FLOW_DIR)/vt_repair.tcl > $(FLOW_OUT)/$(1)/vt_repair.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(1)/vt_repair.log; exit 1; }
 	@grep -E '^(summary vt_(before|after)|vt moves)' $(FLOW_OUT)/$(1)/vt_repair.log
-)	@$$($(1)_LATE_ENV) $(if $($(1)_VT_REPAIR),LEVEL_DIR=$(FLOW_OUT)/$(1)/eco_swapped) $($(1)_ECO_MARGINS) \
+)$(if $($(1)_ECO_BUFFERS),,	@$$($(1)_LATE_ENV) $(if $($(1)_VT_REPAIR),LEVEL_DIR=$(FLOW_OUT)/$(1)/eco_swapped) $($(1)_ECO_MARGINS) \
 	  $(OPENROAD) -log $(FLOW_OUT)/$(1)/eco_session.log $(FLOW_DIR)/eco.tcl > $(FLOW_OUT)/$(1)/eco.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(1)/eco.log; exit 1; }
 $(if $($(1)_VT_REPAIR),	@mv $(FLOW_OUT)/$(1)/eco_swapped/eco.odb $(FLOW_OUT)/$(1)/eco.odb
 )	@grep -E '^(summary|eco:)|Number of violations' $(FLOW_OUT)/$(1)/eco.log | tail -4
-
+)
 $(FLOW_OUT)/$(1)/final.hash: FORCE $(FLOW_OUT)/$(1)/eco.odb
 	$$(call checksum,$(FLOW_OUT)/$(1)/eco.odb $(FLOW_DIR)/finish.tcl $$($(1)_CORNER_FILES) $$($(1)_SWAP_FILES),$(FILL_CELLS))
 

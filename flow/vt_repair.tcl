@@ -118,10 +118,13 @@ proc undo {inst} {
   dict unset ::moves $name
 }
 
-proc guard_hold {kind} {
+proc guard_hold {kind {margin {}} {with_end 1}} {
+  if {$margin eq ""} {
+    set margin $::hold_margin
+  }
   set undone 0
   foreach corner {slow fast} {
-    foreach insts [path_cells min $corner $::hold_margin] {
+    foreach insts [path_cells min $corner $margin $with_end] {
       foreach inst $insts {
         if {[dict exists $::moves [$inst getName]] && [lindex [dict get $::moves [$inst getName]] 1] eq $kind} {
           undo $inst
@@ -182,8 +185,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set count 0
   foreach inst [slew_drivers] {
     set moved [move $inst 1 slew]
-    set pin [get_pins [$inst getName]/Y]
-    puts "vt slew driver [$inst getName] [[$inst getMaster] getName] moved $moved, slew [get_property $pin slew_max]"
+    puts "vt slew driver [$inst getName]: [[$inst getMaster] getName]"
     incr count $moved
   }
   set undone [guard_hold slew]
@@ -219,6 +221,7 @@ for {set round 1} {$round <= 3} {incr round} {
         continue
       }
       set after [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0] slack]
+      puts [format "vt capture %s %s: %.1f to %.1f ps" $pin_name $corner [expr {$before * 1e12}] [expr {$after * 1e12}]]
       if {$after > $before} {
         incr gained
       } else {
@@ -227,7 +230,10 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   incr undone [guard_setup capture]
-  set undone_hold [guard_hold capture]
+  # the paths that a faster flop launches are left to the next round's hold
+  # moves down to zero slack, and undone below it; the flop's own capture,
+  # improved but not yet closed, stays for the next round
+  set undone_hold [guard_hold capture 0 0]
   puts "vt round $round: $gained capturing flops faster, $undone_hold undone for hold"
   puts "vt round $round: hold [llength $ends] paths, [expr {$count - $undone}] moves kept, $undone undone for setup"
   report_corners vt_round$round
