@@ -102,6 +102,8 @@ pifo_top_SWAP_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 pifo_top_SWAP_SLOW := $(SL_SS_LIBERTY)
 pifo_top_SWAP_FAST := $(SL_FF_LIBERTY)
 pifo_top_SWAP_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# the filler placer fills beside each flavour with that flavour's fillers
+pifo_top_SWAP_FILL := FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 pifo_top_FAST_MACRO_LIBS := $(pifo_top_RAM_LIBS) $(PARTITION_OUT)/views/pifo_partition_ff.lib
 pifo_top_ROUTING_ADJUSTMENT := M2-M7 0.25
@@ -320,11 +322,11 @@ $(if $($(1)_VT_REPAIR),	@mv $(FLOW_OUT)/$(1)/eco_swapped/eco.odb $(FLOW_OUT)/$(1
 )	@grep -E '^(summary|eco:)|Number of violations' $(FLOW_OUT)/$(1)/eco.log | tail -4
 )
 $(FLOW_OUT)/$(1)/final.hash: FORCE $(FLOW_OUT)/$(1)/eco.odb
-	$$(call checksum,$(FLOW_OUT)/$(1)/eco.odb $(FLOW_DIR)/finish.tcl $$($(1)_CORNER_FILES) $$($(1)_SWAP_FILES),$(FILL_CELLS))
+	$$(call checksum,$(FLOW_OUT)/$(1)/eco.odb $(FLOW_DIR)/finish.tcl $$($(1)_CORNER_FILES) $$($(1)_SWAP_FILES),$(FILL_CELLS) $($(1)_SWAP_FILL))
 
 $(FLOW_OUT)/$(1)/final.odb $(FLOW_OUT)/$(1)/final.def $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/$(1)/final.spef &: $(FLOW_OUT)/$(1)/final.hash
 	@echo "$(1): fill and final timing"
-	@$$($(1)_LATE_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/$(1)/finish.log 2>&1 \
+	@$$($(1)_LATE_ENV) FILL_CELLS="$(FILL_CELLS) $($(1)_SWAP_FILL)" $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/$(1)/finish.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(1)/finish.log; exit 1; }
 	@grep -E '^(summary|clock)' $(FLOW_OUT)/$(1)/finish.log
 

@@ -90,9 +90,10 @@ proc path_cells {min_max corner slack {with_end 1}} {
   return $lists
 }
 
+# slack and margins are in ps, the timer's user unit with these views
 proc paths {min_max corner slack} {
   return [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 2000 \
-    -endpoint_path_count 1 -slack_max [expr {$slack * 1e-12}]]
+    -endpoint_path_count 1 -slack_max $slack]
 }
 
 # a move is kept as {instance name, master before}; undo takes it back
@@ -221,7 +222,7 @@ for {set round 1} {$round <= 3} {incr round} {
         continue
       }
       set after [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0] slack]
-      puts [format "vt capture %s %s: %.1f to %.1f ps" $pin_name $corner [expr {$before * 1e12}] [expr {$after * 1e12}]]
+      puts [format "vt capture %s %s: %.1f to %.1f ps" $pin_name $corner $before $after]
       if {$after > $before} {
         incr gained
       } else {
