@@ -268,7 +268,7 @@ $(1)_BACKEND_ENV = $$($(1)_ENV) SDC=$(FLOW_OUT)/$(1)/flow.sdc \
 $(1)_LATE_ENV = $$($(1)_BACKEND_ENV) \
   SLOW_LIBERTY="$(SS_LIBERTY) $($(1)_MACRO_LIBS) $($(1)_SWAP_SLOW)" \
   FAST_LIBERTY="$(FF_LIBERTY) $($(1)_FAST_MACRO_LIBS) $($(1)_SWAP_FAST)"
-$(1)_SWAP_FILES = $(if $($(1)_VT_REPAIR),$(FLOW_DIR)/vt_repair.tcl $($(1)_SWAP_LEF) $($(1)_SWAP_SLOW) $($(1)_SWAP_FAST))
+$(1)_SWAP_FILES = $(if $($(1)_VT_REPAIR),$(FLOW_DIR)/vt_repair.tcl $(FLOW_DIR)/delay_fit.py $($(1)_SWAP_LEF) $($(1)_SWAP_SLOW) $($(1)_SWAP_FAST))
 $(1)_CORNER_FILES = $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_OUT)/$(1)/flow.sdc \
   $($(1)_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS)
 
@@ -309,12 +309,15 @@ $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.hash
 	  || { tail -20 $(FLOW_OUT)/$(1)/eco_extract.log; exit 1; }
 $(if $($(1)_VT_REPAIR),$(if $($(1)_ECO_BUFFERS),,	@rm -rf $(FLOW_OUT)/$(1)/eco_swapped && mkdir -p $(FLOW_OUT)/$(1)/eco_swapped
 	@cp $(FLOW_OUT)/$(1)/routed.spef $(FLOW_OUT)/$(1)/eco_swapped/routed.spef
-)	@$$($(1)_LATE_ENV) $($(1)_VT_REPAIR) VT_DB=$(FLOW_OUT)/$(1)/routed.odb VT_SPEF=$(FLOW_OUT)/$(1)/routed.spef \
-	  VT_OUT_DB=$(FLOW_OUT)/$(1)/$(if $($(1)_ECO_BUFFERS),eco.odb,eco_swapped/routed.odb) SWAP_LEF="$($(1)_SWAP_LEF)" \
+)	@$$($(1)_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/delay_fit.py $(FLOW_OUT)/$(1)/routed.odb $(FLOW_OUT)/$(1)/delay_fit.txt \
+	  > $(FLOW_OUT)/$(1)/delay_fit.log 2>&1 || { tail -20 $(FLOW_OUT)/$(1)/delay_fit.log; exit 1; }
+	@grep '^delay fit' $(FLOW_OUT)/$(1)/delay_fit.log
+	@$$($(1)_LATE_ENV) $($(1)_VT_REPAIR) VT_DB=$(FLOW_OUT)/$(1)/routed.odb VT_SPEF=$(FLOW_OUT)/$(1)/routed.spef \
+	  VT_DELAY_FIT=$(FLOW_OUT)/$(1)/delay_fit.txt VT_OUT_DB=$(FLOW_OUT)/$(1)/$(if $($(1)_ECO_BUFFERS),eco.odb,eco_swapped/routed.odb) SWAP_LEF="$($(1)_SWAP_LEF)" \
 	  SWAP_SLOW_LIBERTY="$($(1)_SWAP_SLOW)" SWAP_FAST_LIBERTY="$($(1)_SWAP_FAST)" \
 	  $(OPENROAD) $(FLOW_DIR)/vt_repair.tcl > $(FLOW_OUT)/$(1)/vt_repair.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(1)/vt_repair.log; exit 1; }
-	@grep -E '^(summary vt_(before|after)|vt moves)' $(FLOW_OUT)/$(1)/vt_repair.log
+	@grep -E '^(summary vt_(before|after)|vt moves|vt delay:)' $(FLOW_OUT)/$(1)/vt_repair.log
 )$(if $($(1)_ECO_BUFFERS),,	@$$($(1)_LATE_ENV) $(if $($(1)_VT_REPAIR),LEVEL_DIR=$(FLOW_OUT)/$(1)/eco_swapped) $($(1)_ECO_MARGINS) \
 	  $(OPENROAD) -log $(FLOW_OUT)/$(1)/eco_session.log $(FLOW_DIR)/eco.tcl > $(FLOW_OUT)/$(1)/eco.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(1)/eco.log; exit 1; }

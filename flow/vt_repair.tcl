@@ -3,6 +3,8 @@
 # Setup misses go one flavour faster, hold misses one flavour slower, and the
 # drivers of slew and capacitance misses faster; each move is checked against
 # the other corner's margin and undone where it costs a path its margin.
+# A hold miss that no flavour closes may then take slower buffers by swaps that
+# keep the routing (VT_DELAY_FIT, the list of flow/delay_fit.py).
 #
 # inputs (environment): VT_DB, VT_SPEF, VT_OUT_DB and optionally VT_OUT_DEF and
 # VT_OUT_VERILOG; VT_SETUP_MARGIN, VT_HOLD_MARGIN (ps); VT_FAST_FLAVOURS (the
@@ -238,6 +240,48 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "vt round $round: $gained capturing flops faster, $undone_hold undone for hold"
   puts "vt round $round: hold [llength $ends] paths, [expr {$count - $undone}] moves kept, $undone undone for setup"
   report_corners vt_round$round
+}
+
+# a hold miss that no flavour closes: the buffers of its data path become the
+# hold buffer HB2xp67 of their flavour (about 11 ps slower at FF on a light
+# load), one at a time until the endpoint reaches the margin, where
+# flow/delay_fit.py found that the routed vias fit the new master's pins
+if {[info exists ::env(VT_DELAY_FIT)] && $::env(VT_DELAY_FIT) ne ""} {
+  set fit {}
+  set file [open $::env(VT_DELAY_FIT)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    dict set fit $name 1
+  }
+  close $file
+  set misses {}
+  foreach corner {fast slow} {
+    foreach path_end [paths min $corner $hold_margin] {
+      lappend misses [list $corner [get_full_name [get_property $path_end endpoint]] [path_instances $path_end 0]]
+    }
+  }
+  set count 0
+  foreach miss $misses {
+    lassign $miss corner pin_name insts
+    set pin [get_pins $pin_name]
+    foreach inst $insts {
+      if {[get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0] slack] >= $hold_margin} {
+        break
+      }
+      set name [$inst getName]
+      if {![dict exists $fit $name] || [dict exists $moves $name]} {
+        continue
+      }
+      regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> tag
+      dict set moves $name [list [[$inst getMaster] getName] delay]
+      $inst swapMaster [[ord::get_db] findMaster HB2xp67_ASAP7_75t_$tag]
+      incr count
+    }
+    set slack [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0] slack]
+    puts [format "vt delay %s %s: %.1f ps" $pin_name $corner $slack]
+  }
+  set undone [guard_setup delay]
+  puts "vt delay: $count buffers to HB2xp67, $undone undone for setup"
+  report_corners vt_delay
 }
 
 set tally {}
