@@ -68,7 +68,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@out=$(SIGNOFF_OUT); rm -f $$out/*.result; \
 	level_signoff() { \
-	  $(SIGNOFF) run signoff/$$1.toml -j $$2 > $$out/$$1.log 2>&1; \
+	  $(SIGNOFF) run signoff/$$1.toml -j $$2 --record > $$out/$$1.log 2>&1; \
 	  verdict=$$(grep '^SIGNOFF ' $$out/$$1.log | tail -1); \
 	  echo "signoff $$1: $${verdict:-no verdict}" > $$out/$$1.result; }; \
 	own_checks() { \

@@ -1049,12 +1049,16 @@ registers, and all ports are registered at the block edge.
 SRAM clocks
 -----------
 
-The SRAMs are clocked early rather than given about a thousand hold buffers.
-At FF a flop next to a macro gives about 40 ps from clock to output, against
-55 ps of hold and 8 ps of uncertainty, so a macro clock must arrive at least
-about 25 ps ahead of the flops that feed it. An early macro clock also gives
-the read path its time back and costs only the short address and write-data
-paths.
+The plan was to clock the SRAMs early rather than give them about a thousand
+hold buffers. At FF a flop next to a macro gives about 40 ps from clock to
+output, against 55 ps of hold and 8 ps of uncertainty, so a macro clock would
+have to arrive about 25 ps ahead of the flops that feed it.
+
+The built trees clock the SRAMs at the register mean instead. In the
+partition the hold at the macro inputs was met at FF without hold buffers,
+and an early clock would have cost setup on the write data. At the top the
+hold repair buffers the flow-table inputs. The figures below come from make
+clock-metrics on the layouts of runs/clean_rebuild.rst.
 
 .. list-table::
    :header-rows: 1
@@ -1062,10 +1066,10 @@ paths.
 
    * - Item
      - Value
-   * - SRAM clock advance over the register tree
-     - not yet measured (clock tree of each level)
-   * - partition clock insertion delay
-     - not yet measured (placed partition)
+   * - SRAM clock against the register mean, SS
+     - partition -1.4 and +1.4 ps; top flow tables -10.8 to +12.3 ps
+   * - partition clock insertion delay, SS / FF
+     - 318.6 ps (301.2 to 341.7) / 181.1 ps (168.4 to 197.0)
 
 Root gates and long paths
 -------------------------

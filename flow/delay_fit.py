@@ -1,12 +1,13 @@
-# Which routed buffers may become hold buffers by a swap alone. BUFx2 and
-# HB2xp67 of one flavour share outline and pin bars, but HB2xp67's output pin
-# is shorter and its obstructions reach further. A buffer is listed only where
-# the routed wiring that touches the cell is made of M1 to M2 vias, each
-# centred on a pin shape of its own net in the new master, and each as far from
-# the new master's other M1 shapes as from the old master's, or at least the
-# M1 spacing. No other M1 wiring may enter the cell.
+# Which routed buffers may change master by a swap alone. BUFx2 and HB2xp67 of
+# one flavour share outline and pin bars, but HB2xp67's output pin is shorter
+# and its obstructions reach further. BUFx3, BUFx4 and BUFx5 have BUFx2's input
+# pin and longer output bars, and a wider one fits where the row is free to its
+# right. A swap is listed only where the routed wiring that touches the cell is
+# made of M1 to M2 vias, each centred on a pin shape of its own net in the new
+# master, and each as far from the new master's other M1 shapes as from the old
+# master's, or at least the M1 spacing. No other M1 wiring may enter the cell.
 #
-# usage: openroad -python delay_fit.py DB OUT_LIST
+# usage: openroad -python delay_fit.py DB DELAY_LIST DRIVE_LIST
 import sys
 
 import odb
@@ -112,8 +113,39 @@ def fits(inst, new_master):
     return True
 
 
+DRIVE_ORDER = ["BUFx2", "BUFx3", "BUFx4", "BUFx5"]
+
+
+rows = [(row.getBBox().yMin(), row.getBBox().yMax(), row.getBBox().xMin(), row.getBBox().xMax())
+        for row in block.getRows()]
+row_bottoms = sorted({row[0] for row in rows})
+row_height = rows[0][1] - rows[0][0]
+occupied = {}
+for other in block.getInsts():
+    other_box = other.getBBox()
+    for bottom in row_bottoms:
+        if other_box.yMin() < bottom + row_height and other_box.yMax() > bottom:
+            occupied.setdefault(bottom, set()).add((other_box.xMin(), other_box.xMax()))
+
+
+def row_free(inst, width):
+    """Whether the row is free for width to the right of an unmirrored cell."""
+    if inst.getOrient() not in ("R0", "MX"):
+        return False
+    box = inst.getBBox()
+    right = box.xMin() + width
+    segment = [row for row in rows if row[0] == box.yMin() and row[2] <= box.xMin() < row[3]]
+    if not segment or right > segment[0][3]:
+        return False
+    for left_edge, right_edge in occupied.get(box.yMin(), ()):
+        if left_edge < right and right_edge > box.xMax():
+            return False
+    return True
+
+
 listed = 0
 checked = 0
+drives = []
 with open(sys.argv[2], "w") as out:
     for inst in block.getInsts():
         name = inst.getMaster().getName()
@@ -127,4 +159,18 @@ with open(sys.argv[2], "w") as out:
         if fits(inst, new_master):
             out.write(inst.getName() + "\n")
             listed += 1
+
+# the widest buffer that fits, for each buffer of the drive order
+for inst in block.getInsts():
+    base, _, flavour = inst.getMaster().getName().partition("_ASAP7_75t_")
+    if base not in DRIVE_ORDER[:-1]:
+        continue
+    for wider in reversed(DRIVE_ORDER[DRIVE_ORDER.index(base) + 1:]):
+        master = db.findMaster(f"{wider}_ASAP7_75t_{flavour}")
+        if master is not None and row_free(inst, master.getWidth()) and fits(inst, master):
+            drives.append(f"{inst.getName()} {wider}")
+            break
+with open(sys.argv[3], "w") as out:
+    out.write("".join(line + "\n" for line in drives))
 print(f"delay fit: {listed} of {checked} BUFx2 cells may become HB2xp67")
+print(f"drive fit: {len(drives)} buffers may become wider")

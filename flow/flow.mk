@@ -309,11 +309,11 @@ $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.hash
 	  || { tail -20 $(FLOW_OUT)/$(1)/eco_extract.log; exit 1; }
 $(if $($(1)_VT_REPAIR),$(if $($(1)_ECO_BUFFERS),,	@rm -rf $(FLOW_OUT)/$(1)/eco_swapped && mkdir -p $(FLOW_OUT)/$(1)/eco_swapped
 	@cp $(FLOW_OUT)/$(1)/routed.spef $(FLOW_OUT)/$(1)/eco_swapped/routed.spef
-)	@$$($(1)_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/delay_fit.py $(FLOW_OUT)/$(1)/routed.odb $(FLOW_OUT)/$(1)/delay_fit.txt \
+)	@$$($(1)_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/delay_fit.py $(FLOW_OUT)/$(1)/routed.odb $(FLOW_OUT)/$(1)/delay_fit.txt $(FLOW_OUT)/$(1)/drive_fit.txt \
 	  > $(FLOW_OUT)/$(1)/delay_fit.log 2>&1 || { tail -20 $(FLOW_OUT)/$(1)/delay_fit.log; exit 1; }
-	@grep '^delay fit' $(FLOW_OUT)/$(1)/delay_fit.log
+	@grep -E '^(delay|drive) fit' $(FLOW_OUT)/$(1)/delay_fit.log
 	@$$($(1)_LATE_ENV) $($(1)_VT_REPAIR) VT_DB=$(FLOW_OUT)/$(1)/routed.odb VT_SPEF=$(FLOW_OUT)/$(1)/routed.spef \
-	  VT_DELAY_FIT=$(FLOW_OUT)/$(1)/delay_fit.txt VT_OUT_DB=$(FLOW_OUT)/$(1)/$(if $($(1)_ECO_BUFFERS),eco.odb,eco_swapped/routed.odb) SWAP_LEF="$($(1)_SWAP_LEF)" \
+	  VT_DELAY_FIT=$(FLOW_OUT)/$(1)/delay_fit.txt VT_DRIVE_FIT=$(FLOW_OUT)/$(1)/drive_fit.txt VT_OUT_DB=$(FLOW_OUT)/$(1)/$(if $($(1)_ECO_BUFFERS),eco.odb,eco_swapped/routed.odb) SWAP_LEF="$($(1)_SWAP_LEF)" \
 	  SWAP_SLOW_LIBERTY="$($(1)_SWAP_SLOW)" SWAP_FAST_LIBERTY="$($(1)_SWAP_FAST)" \
 	  $(OPENROAD) $(FLOW_DIR)/vt_repair.tcl > $(FLOW_OUT)/$(1)/vt_repair.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(1)/vt_repair.log; exit 1; }

@@ -3,8 +3,9 @@
 # Setup misses go one flavour faster, hold misses one flavour slower, and the
 # drivers of slew and capacitance misses faster; each move is checked against
 # the other corner's margin and undone where it costs a path its margin.
-# A hold miss that no flavour closes may then take slower buffers by swaps that
-# keep the routing (VT_DELAY_FIT, the list of flow/delay_fit.py).
+# A hold miss that no flavour closes may then take slower buffers, and a slew
+# driver at the fastest flavour a wider buffer, by swaps that keep the routing
+# (VT_DELAY_FIT and VT_DRIVE_FIT, the lists of flow/delay_fit.py).
 #
 # inputs (environment): VT_DB, VT_SPEF, VT_OUT_DB and optionally VT_OUT_DEF and
 # VT_OUT_VERILOG; VT_SETUP_MARGIN, VT_HOLD_MARGIN (ps); VT_FAST_FLAVOURS (the
@@ -172,6 +173,36 @@ proc slew_drivers {} {
   return [dict keys $drivers]
 }
 
+# a buffer to the wider master of flow/delay_fit.py's drive list, same flavour
+set drives {}
+if {[info exists ::env(VT_DRIVE_FIT)] && $::env(VT_DRIVE_FIT) ne ""} {
+  set file [open $::env(VT_DRIVE_FIT)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {[llength $line] == 2} {
+      dict set drives [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $file
+}
+proc widen {inst base} {
+  set name [$inst getName]
+  if {[dict exists $::moves $name] && [lindex [dict get $::moves $name] 1] ne "slew"} {
+    return 0
+  }
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> tag]} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$tag]
+  if {$master eq "NULL" || $master eq [$inst getMaster]} {
+    return 0
+  }
+  if {![dict exists $::moves $name]} {
+    dict set ::moves $name [list [[$inst getMaster] getName] slew]
+  }
+  $inst swapMaster $master
+  return 1
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   set count 0
   # setup: every cell on a path inside the margin goes one flavour faster
@@ -184,10 +215,14 @@ for {set round 1} {$round <= 3} {incr round} {
   set undone [guard_hold setup]
   puts "vt round $round: setup [llength $ends] paths, [expr {$count - $undone}] moves kept, $undone undone for hold"
 
-  # slew and capacitance: the driver goes one flavour faster
+  # slew and capacitance: the driver goes one flavour faster, and at the
+  # fastest flavour to the widest buffer that the drive list allows
   set count 0
   foreach inst [slew_drivers] {
     set moved [move $inst 1 slew]
+    if {!$moved && [dict exists $drives [$inst getName]]} {
+      set moved [widen $inst [dict get $drives [$inst getName]]]
+    }
     puts "vt slew driver [$inst getName]: [[$inst getMaster] getName]"
     incr count $moved
   }
