@@ -846,13 +846,13 @@ active only that port's three macros are enabled.
      - Measured
    * - full load: all ports, minimum packets, random ranks
      - reference
-     - not yet measured (routed netlist)
+     - 27.89 mW
    * - idle: clocks running, no traffic
      - at most 15% of full load
-     - not yet measured (routed netlist)
+     - 3.60 mW, 12.9%
    * - one port at full rate, others idle
      - at most 40% of full load
-     - not yet measured (routed netlist)
+     - 9.64 mW, 34.6%
 
 Macro power is taken as 2.0 mW per fakeram7_64x256 and 3.5 mW per
 fakeram7_2048x39 at full enable, scaled by the enable duty that the workload
@@ -1211,8 +1211,12 @@ two bits.
      - 3
    * - dequeue_latency (workload)
      - 3
-   * - gate-level runs, coverage, mutants
-     - not yet measured (sign-off runs)
+   * - gate-level runs on the final netlists
+     - pass (24 items at the top, 4 in the partition)
+   * - line / branch coverage
+     - 100% / 100% (partition), 100% / 99.75% (top)
+   * - mutants caught, all / control
+     - 93.3% / 95% (partition), 93.3% / 95% (28 of 30, 19 of 20) (top)
 
 Sign-off
 ========
@@ -1244,7 +1248,7 @@ top's workload run.
      - Result
    * - setup and hold in every mode at SS, hold also at FF, 5% OCV
      - closed
-     - not yet measured (routed database)
+     - partition: setup +10.4 ps, hold +8.8 ps; top: setup +10.3 ps, hold +3.8 ps (SS) and +4.0 ps (FF)
    * - cycles between accepted operations at each port, full load
      - 3 (bench figure cycles_per_packet)
      - 3 (RTL)
@@ -1253,25 +1257,35 @@ top's workload run.
      - 3 (RTL)
    * - SLVT share of cells
      - at most 28%
-     - not yet measured (final netlist)
+     - 0.004% (5 of 141,000 cells)
    * - flops behind clock gates
      - at least 92%
-     - not yet measured (final netlist)
+     - 98.6% (16,053 of 16,276)
    * - idle standard-cell power
      - at most 15% of full load
-     - not yet measured (routed netlist)
+     - 3.60 mW, 12.9%
    * - one-port standard-cell power
      - at most 40% of full load
-     - not yet measured (routed netlist)
+     - 9.64 mW, 34.6%
    * - SRAM enables at idle
      - none asserted
-     - not yet measured (power scripts)
+     - none
    * - SRAM enables with one port active
      - only that port's macros
-     - not yet measured (power scripts)
-   * - static IR drop at full load
+     - only port 0's flow table and two sublist macros (port 0 active)
+   * - static IR drop at 1.25 x full load
      - 2.0% at the top, 0.4% in a partition
-     - not yet measured (sign-off)
+     - top 1.59%, partition 0.24%
+
+The results above come from the rebuild of runs/clean_rebuild.rst, by the
+signoff command and the make targets that the README lists.
+
+The routed top is repaired by cell swaps alone, so that its routing stands.
+Setup misses take a faster threshold-voltage flavour, up to SLVT, and hold
+misses a slower one. A hold miss on cells that are already RVT takes the hold
+buffer HB2xp67 in place of a BUFx2, and a slew driver that is already SLVT a
+wider buffer, where the routed vias fit the new master's pins. SLVT is used
+only by these swaps.
 
 The project's own scripts cover what the signoff command does not measure:
 

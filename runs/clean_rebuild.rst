@@ -3,9 +3,9 @@ Rebuild from an empty build folder
 
 Both levels were rebuilt with ``make signoff`` from an empty build folder,
 on the frozen RTL (a4293c1). The run started at commit 92292cf. It was stopped
-twice at the top's eco stage for a flow fix, and make was started again at
-the commit of the fix, so that each later stage ran from the same content as
-before (the stages rerun only when their inputs' content changes):
+three times at the top's eco stage for a flow fix, and make was started again
+at the commit of each fix, so that every later stage ran from the same content
+as before (a stage reruns only when its inputs' content changes):
 
 - abc9461: the finish stage stopped on DPL-0050 (no filler for SLVT cells)
   once the VT repair had moved cells to SLVT; it now has SLVT fillers. The
@@ -13,8 +13,10 @@ before (the stages rerun only when their inputs' content changes):
   had been passed in seconds, so that both had acted as zero.
 - 3007ecd: hold misses that no flavour closes take HB2xp67 in place of
   BUFx2 where the routed vias fit (flow/delay_fit.py).
+- b385ef3: a slew driver that has no faster flavour becomes the widest of
+  BUFx3 to BUFx5 that fits the free row to its right and the routed vias.
 
-The figures below are from the last start, at 3007ecd. The partition's stages
+The figures below are from the last start, at b385ef3. The partition's stages
 ran once, at 92292cf; no partition input changed afterwards.
 
 Partition
@@ -60,7 +62,7 @@ Top
    * - after the VT repair
      - +10.3
      - +3.8 / +4.0
-     - 32 cells changed (below)
+     - 32 cells changed, one of them widened (below)
    * - final, extracted again after fill
      - +10.3
      - +3.8 / +4.0
@@ -73,13 +75,23 @@ setup -100.8 ps), so the global-route estimates at the top differ from one
 route to the next by tens of ps, and only the extracted figures decide.
 
 The VT repair made 30 moves: 12 setup cells to LVT and 3 to SLVT, 2 slew
-drivers faster, 12 hold cells to RVT and one capturing flop to SLVT. Two hold
+drivers faster, 12 hold cells to RVT and one capturing flop to SLVT. The
+first run of the repair, with its margins read as zero, had made 10. Two hold
 paths were then left, whose cells were all RVT already:
 
 - core_clk to axi_clk, u_reset_test.core_rst_west_n to core_rst_axi_n, at FF
   (-4.8 ps after its capturing flop went to SLVT),
 - the input in_desc[39] to gen_port[0].u_slice.op_length[12], at SS
   (-3.8 ps; a faster capturing flop made it -8.4 ps and was undone).
+
+One pin stayed over the slew limit at SS: place4462/A (a BUFx6f) at 333.2 ps
+in the flow and in sign-off alike, fed over a 44 fF net by place4463, a BUFx3
+that the repair had already taken from RVT to SLVT. The row to its right was
+free for 1.5 um, and BUFx5 has BUFx3's input pin and longer output bars, so
+the routed vias land on the new pins. flow/delay_fit.py also lists such
+widenings (6,393 buffers could take a wider master), and the repair's slew
+step now widens a driver that has no faster flavour. place4463 became BUFx5
+(SLVT), and the flow's final timing reports no slew miss.
 
 HB2xp67 has the outline of BUFx2 and the same pin bars, and is about 11 ps
 slower at FF on a light load. flow/delay_fit.py lists the routed BUFx2 whose
@@ -94,6 +106,40 @@ The eco stage of the top makes no buffer ECO: reloaded in the router, the
 routed top had shown 720 M1 and M2 spacing violations that no iteration of
 the ECO's detailed route removed, with 5 new cells as with 207, in the
 session before this rebuild.
+
+Sign-off
+--------
+
+``make signoff`` at b385ef3 (runs/make_signoff_summary.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - flow to GDS, both levels
+     - pass
+   * - signoff pifo_partition
+     - SIGNOFF PASS, 27 checks
+   * - signoff pifo_top
+     - SIGNOFF FAIL, 28 checks passed, clocks failed
+   * - scan-shift, four-state, flat-timing, clock-metrics, design-metrics,
+       power, ir, gated-share-final
+     - pass
+
+The top's sign-off timing is setup +10.3 ps at SS and hold +3.8 ps (SS),
++4.0 ps (FF) and +5.6 ps (TT), with no slew, capacitance or fanout miss.
+The clocks check fails on two figures of the clock tree:
+
+::
+
+   fail slew/func/TT: 162.76 ps (at most 60), gen_port[1].u_slice.u_tag_sweep.capture$_DFF_P_/CLK; 63 of 3428 pins over
+   fail port_skew/func/TT/core_clk: 0.056286 ns (at most 0.055995), gen_port[3].u_slice.busy$_DFF_P_/CLK at 0.7545, mean 0.6982; 1 of 257 port registers over
+   fail port_skew/func/FF/core_clk: 0.058055 ns (at most 0.055995), gen_port[3].u_slice.busy$_DFF_P_/CLK at 0.6235, mean 0.5654; 1 of 257 port registers over
+
+The eco stage leaves clock cells alone, since a swap there moves clock
+arrivals, and the tree stage has not been changed for these figures. An
+earlier start of this run, at 3007ecd, was stopped before its clocks check.
 
 Router checks on reload
 -----------------------
@@ -130,3 +176,16 @@ Many metal-spacing entries name one net only. The sign-off drc check passes
 on its windows. Whether these are shapes in the GDS or an effect of reloading
 the router's view has not been settled; the full layout has not been run
 through a full deck.
+
+Cells that drive nothing
+------------------------
+
+Flat timing reads every parasitic file without a warning but reports 2,375
+drivers without parasitics. Each of them was looked up in the linked netlists:
+28 are top inputs that nothing reads (the reserved descriptor flags), and
+2,347 are cell outputs whose nets have no load and so no wire (491 in each
+partition, 383 at the top, mostly inverters and buffers, such as the inverter on
+write_merged[14] in the partition and those on the group_ones bits of the
+slice registers). These cells count among the placed cells. Their source in
+synthesis or scan insertion has not been traced, and the flow does not yet
+remove them.

@@ -143,3 +143,25 @@ the named stage. A dash means the stage was not reached.
      - 0
      - 3,839 (routed, own cells)
      - eco_and_grid.rst
+   * - rebuild from an empty build folder
+     - 92292cf to b385ef3 flow, a4293c1 RTL
+     - pifo_partition
+     - GDS, views, sign-off
+     - +10.4 (sign-off)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 3,808 (routed)
+     - clean_rebuild.rst
+   * - rebuild from an empty build folder
+     - 92292cf to b385ef3 flow, a4293c1 RTL
+     - pifo_top
+     - GDS, sign-off
+     - +10.3 (sign-off)
+     - 0
+     - +3.8 (SS), +4.0 (FF)
+     - 0
+     - 0
+     - 3,826 (final, own cells)
+     - clean_rebuild.rst
