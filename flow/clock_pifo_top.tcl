@@ -49,7 +49,230 @@ proc view_latency {liberty port} {
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
+# The router keeps a clock net on the clock layers only while the net reaches no
+# register clock pin: a leaf net routes on the signal layers from M2 up. A leaf
+# whose registers lie far from its driver therefore reached them over M2 and M3,
+# at up to 163 ps of clock slew at TT against a limit of 60. Every such leaf's
+# register pins are grouped by place, and each group gets a buffer at its centre,
+# so that the long wires reach only buffers and route on the clock layers, while
+# each leaf stays within a short reach of its driver. A macro or partition clock
+# pin, with 10 to 25 fF of its own, gets a buffer beside it beyond a shorter reach.
+proc pin_location {pin} {
+  set object [sta::sta_to_db_pin $pin]
+  if {$object eq "NULL" || $object eq ""} {
+    set object [sta::sta_to_db_port $pin]
+  }
+  set box [$object getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc on_block {pin} {
+  return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+}
+
+proc split_leaves {reach block_reach radius} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict lappend leaves [get_full_name $net] $pin
+    }
+  }
+  set count 0
+  set split 0
+  dict for {name pins} $leaves {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "leaf $name: no single driving cell, left as it is"
+      continue
+    }
+    set origin [pin_location $driver]
+    set places [dict create]
+    set far 0
+    foreach pin $pins {
+      set place [pin_location $pin]
+      dict set places $pin $place
+      set limit [expr {[on_block $pin] ? $block_reach : $reach}]
+      if {[distance $origin $place] > $limit} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    incr split
+    set left $pins
+    while {[llength $left]} {
+      # the group around the register farthest from the driver
+      set seed [lindex [lsort -real -decreasing -index 0 [lmap pin $left {
+        list [distance $origin [dict get $places $pin]] $pin}]] 0 1]
+      set seed_place [dict get $places $seed]
+      set group {}
+      set rest {}
+      foreach pin $left {
+        if {[on_block $pin] != [on_block $seed]} {
+          lappend rest $pin
+        } elseif {[on_block $seed] ? $pin eq $seed : [distance $seed_place [dict get $places $pin]] <= $radius} {
+          lappend group $pin
+        } else {
+          lappend rest $pin
+        }
+      }
+      set left $rest
+      set x 0.0
+      set y 0.0
+      foreach pin $group {
+        lassign [dict get $places $pin] px py
+        set x [expr {$x + $px / [llength $group]}]
+        set y [expr {$y + $py / [llength $group]}]
+      }
+      set cell [expr {[on_block $seed] || [llength $group] > 12 ? [lindex $::env(CTS_BUFFERS) 1] : [lindex $::env(CTS_BUFFERS) 0]}]
+      incr count
+      insert_buffer -buffer_cell $cell -net $net -load_pins $group -location [list $x $y] \
+        -buffer_name leafbuf_$count -net_name leafnet_$count
+    }
+  }
+  puts "leaf split: $split leaves, $count buffers"
+}
+
+# Registers far out from the tree (the port slices at the die's ends) still
+# arrive late, because their branch buffers hang on the tree's last level. Such a
+# branch buffer moves up to the net that feeds its parent buffer, one level at a
+# time while every register below it stays late and the move gains time; a
+# parent left without loads is removed.
+proc register_offsets {clock} {
+  set mean [mean_clock_arrival $clock slow]
+  set offsets [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict set offsets [get_full_name $pin] [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+    set ::register_pin([get_full_name $pin]) $pin
+  }
+  return $offsets
+}
+
+proc input_pin {cell} {
+  return [get_pins -of_objects $cell -filter "direction==input"]
+}
+
+proc output_net {cell} {
+  return [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+}
+
+proc driver_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  return [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
+}
+
+proc master_of {cell} {
+  return [get_property [get_lib_cells -of_objects $cell] name]
+}
+
+proc is_buffer {cell} {
+  return [expr {[llength $cell] == 1 && [string match BUF* [master_of $cell]]}]
+}
+
+proc cone_registers {cell offsets} {
+  set found {}
+  set net [output_net $cell]
+  if {$net eq ""} {
+    return $found
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set name [get_full_name $load]
+    set owner [get_cells -of_objects $load]
+    if {[dict exists $offsets $name]} {
+      lappend found $name
+    } elseif {[is_buffer $owner] || [string match ICG* [master_of $owner]]} {
+      lappend found {*}[cone_registers $owner $offsets]
+    }
+  }
+  return $found
+}
+
+proc move_input {cell net} {
+  set pin [input_pin $cell]
+  disconnect_pin [get_nets -of_objects $pin] $pin
+  connect_pin $net $pin
+}
+
+proc pull_in_late {clock late early} {
+  set moves 0
+  set tried {}
+  for {set round 0} {$round < 40} {incr round} {
+    clock_parasitics
+    set offsets [register_offsets $clock]
+    set moved 0
+    foreach entry [lsort -real -decreasing -index 1 [lmap {name offset} $offsets {list $name $offset}]] {
+      lassign $entry name offset
+      if {$offset <= $late} {
+        break
+      }
+      set branch [driver_of $::register_pin($name)]
+      while {[is_buffer $branch]} {
+        set parent [driver_of [input_pin $branch]]
+        if {![is_buffer $parent]} {
+          break
+        }
+        set cone [cone_registers $branch $offsets]
+        set before [lmap register $cone {dict get $offsets $register}]
+        if {![llength $cone] || [tcl::mathfunc::min {*}$before] <= $late} {
+          set branch $parent
+          continue
+        }
+        set key "[get_full_name $branch] [get_full_name $parent]"
+        if {$key in $tried} {
+          set branch $parent
+          continue
+        }
+        lappend tried $key
+        set from [get_nets -of_objects [input_pin $branch]]
+        set to [get_nets -of_objects [input_pin $parent]]
+        move_input $branch $to
+        clock_parasitics
+        set trial [register_offsets $clock]
+        set after [lmap register $cone {dict get $trial $register}]
+        if {[tcl::mathfunc::max {*}$after] < [tcl::mathfunc::max {*}$before] - 5.0
+            && [tcl::mathfunc::min {*}$after] > -$early} {
+          puts [format "pull in %s from %s to %s: %d registers %+.1f to %+.1f ps" [get_full_name $branch] \
+            [get_full_name $from] [get_full_name $to] [llength $cone] \
+            [tcl::mathfunc::max {*}$before] [tcl::mathfunc::max {*}$after]]
+          if {![llength [get_pins -quiet -of_objects $from -filter "direction==input"]]} {
+            puts "removed idle branch buffer [get_full_name $parent]"
+            disconnect_pin $to [input_pin $parent]
+            delete_instance $parent
+            delete_net $from
+          }
+          set moved 1
+          incr moves
+          break
+        }
+        move_input $branch $from
+        set branch $parent
+      }
+      if {$moved} {
+        break
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  puts "pull in: $moves moves"
+}
+
 set ::clock_tree_built 1
+clock_parasitics
+split_leaves 25.0 8.0 20.0
+pull_in_late core_clk 50.0 50.0
 clock_parasitics
 set internal [view_latency [lsearch -inline $::env(SLOW_LIBERTY) *pifo_partition_ss.lib] core_clk]
 set registers [mean_clock_arrival core_clk slow]
@@ -63,7 +286,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set gate [[[[$inst findITerm core_clk] getNet] getFirstOutput] getInst]
-  set pin "[$gate getName]/GCLK"
+  while {![string match ICG* [[$gate getMaster] getName]]} {
+    set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+  }
+  set pin "[$inst getName]/core_clk"
   set clock_pin [get_pins "[$gate getName]/CLK"]
   set count 0
   while {[set arrival [expr {[pin_arrival $pin] + $internal}]] < $registers - 10.0} {
