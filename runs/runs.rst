@@ -165,3 +165,36 @@ the named stage. A dash means the stage was not reached.
      - 0
      - 3,826 (final, own cells)
      - clean_rebuild.rst
+   * - rebuild in a clean clone
+     - f7b7b28
+     - pifo_partition
+     - GDS, views, sign-off
+     - +10.4 (sign-off)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 3,808 (routed)
+     - top_clock_tree.rst
+   * - rebuild in a clean clone
+     - f7b7b28
+     - pifo_top
+     - GDS, sign-off (run again after the kernel stopped it)
+     - +7.2 (flow, final)
+     - 0
+     - +4.9 (SS), +3.2 (FF) (flow, final)
+     - 0
+     - 0
+     - 3,826 (final, own cells)
+     - top_clock_tree.rst
+   * - top clock tree, leaf split and pull-in
+     - 3ebd081 from the clock tree stage
+     - pifo_top
+     - GDS, sign-off
+     - +24.7 (sign-off)
+     - 0
+     - -7.6 (SS, 4 endpoints), met at FF
+     - 0
+     - 0
+     - 3,816 (final, own cells)
+     - top_clock_tree.rst
