@@ -180,9 +180,9 @@ the named stage. A dash means the stage was not reached.
      - f7b7b28
      - pifo_top
      - GDS, sign-off (run again after the kernel stopped it)
-     - +7.2 (flow, final)
+     - +7.2 (sign-off)
      - 0
-     - +4.9 (SS), +3.2 (FF) (flow, final)
+     - +3.2 (sign-off)
      - 0
      - 0
      - 3,826 (final, own cells)

@@ -145,7 +145,11 @@ off the partition (SIGNOFF PASS; the lock check was not applicable there,
 since the lock folder lies beside the working checkout only) and passed every
 own script. The top's sign-off was stopped by the kernel's out-of-memory
 killer at 20:23, while the sign-off of this run and flat timing ran beside
-it, and was started again alone on the same build (runs/make_signoff_summary.txt).
+it, and was started again on the same build
+(runs/make_signoff_summary_f7b7b28.txt). It ended in SIGNOFF OPEN, with 27
+checks passed and clocks open on the pending row of that layout: clock slew
+162.8 ps at TT on 63 pins, and gen_port[3].u_slice.busy 56.4 ps (TT) and
+58.1 ps (FF) from the mean. Its sign-off setup is +7.2 ps and hold +3.2 ps.
 That layout is not bit for bit the one of runs/clean_rebuild.rst: it has
 25,128 top cells where that one had 25,132, and its flat timing reads setup
 +7.2 ps and hold +4.9 ps at SS. The detailed router's threads do not give

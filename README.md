@@ -30,7 +30,7 @@ registers up to 62 ps from the mean, against 56 ps), hold at SS on four input
 paths of port 0 (-7.6 ps) and data slew on two pins of one net (347.9 ps
 against 320 ps). Setup closes at +24.7 ps, and hold at FF and TT. Every own
 script passes except flat timing, which finds the same port-0 input paths
-(runs/make_signoff_summary.txt, second part).
+(runs/own_checks_top_clock_tree.txt).
 
 The RTL is frozen at commit `a4293c1`, and with it the outline of 880.20 x
 176.04 um. The partition's figures below come from one `make signoff` of this
