@@ -1090,9 +1090,10 @@ routes on the clock layers, and every leaf stays short. The registers at the
 die's ends still arrived late, because their branches hang on the tree's last
 level, so a branch buffer whose registers all arrive more than 50 ps after the
 mean at SS is moved up to the net that feeds its parent buffer, one level at a
-time, while the move gains at least 5 ps and no register falls more than 50
-ps before the mean. A parent buffer left without loads is removed. The
-partitions and axi_clk are then balanced to the register mean as before.
+time, while the move gains at least 5 ps and no register of the branch falls
+more than 50 ps before the mean. A parent buffer left without loads is
+removed. The partitions and axi_clk are then balanced to the register mean as
+before.
 
 On the routed top this leaves no register clock pin above 60 ps at TT. The
 register skew of core_clk is 127 ps at SS and 79 ps at FF, and the port
