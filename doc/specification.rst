@@ -1092,8 +1092,26 @@ level, so a branch buffer whose registers all arrive more than 50 ps after the
 mean at SS is moved up to the net that feeds its parent buffer, one level at a
 time, while the move gains at least 5 ps and no register of the branch falls
 more than 50 ps before the mean. A parent buffer left without loads is
-removed. The partitions and axi_clk are then balanced to the register mean as
-before.
+removed.
+
+The port budgets count from the register mean, and every register on a port
+path must lie within 5% of the period of it at each corner. The pull-in left
+the 41 port-3 input registers 54 ps before the mean by the stage's own
+estimate, and sign-off found them 62 ps before it at SS. A third step
+therefore gives every port register that arrives more than 40 ps before the
+mean at SS a delay buffer (BUFx4) on a branch of its own, beside it, and
+repeats while any stays early. The partitions and axi_clk are then balanced to
+the register mean as before.
+
+The top's global-route repair keeps two margins for what its last
+legalisation, the reroute and detailed routing cost. Registers whose worst hold
+path starts at an input port are repaired against a hold uncertainty 25 ps
+above the specified one: on the top of runs/top_clock_tree.rst these paths
+went from +12.0 ps
+at repair to -7.7 ps on the final extraction. Slew is repaired with a 15%
+margin: one scan-enable net went from 327.6 ps at global route to 347.9 ps
+final, against 320 ps. Both margins serve the repair only; timing is reported
+against the constraints.
 
 On the routed top this leaves no register clock pin above 60 ps at TT. The
 register skew of core_clk is 127 ps at SS and 79 ps at FF, and the port

@@ -269,10 +269,99 @@ proc pull_in_late {clock late early} {
   puts "pull in: $moves moves"
 }
 
+# The port budgets count from the register mean, and sign-off holds the
+# registers on port paths within 5% of the period of it at every corner. The
+# pull-in leaves some port registers early: the port-3 input registers came
+# 54 ps before the mean here and 62 ps before it in sign-off at the slow
+# corner. Those below the given offset get a delay buffer beside them, on
+# their own branch of the leaf, one at a time while any stays early.
+# the registers on port paths: the endpoints of paths from the inputs and the
+# starting cells of paths to the outputs
+proc port_registers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs [lmap port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} continue
+    set port
+  }]
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1000000] {
+    lappend pins [get_property $path startpoint]
+  }
+  set names {}
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} {
+      lappend names [get_full_name $cell]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# the clock offsets of the port registers, by clock pin
+proc port_offsets {offsets} {
+  set ports [dict create]
+  foreach name [port_registers] {
+    dict set ports $name 1
+  }
+  set found [dict create]
+  dict for {pin offset} $offsets {
+    if {[dict exists $ports [get_full_name [get_cells -of_objects [get_pins $pin]]]]} {
+      dict set found $pin $offset
+    }
+  }
+  return $found
+}
+
+proc push_out_early {clock early} {
+  set count 0
+  for {set round 0} {$round < 4} {incr round} {
+    clock_parasitics
+    set groups [dict create]
+    dict for {name offset} [port_offsets [register_offsets $clock]] {
+      if {$offset < -$early} {
+        dict lappend groups [get_full_name [get_nets -of_objects [get_pins $name]]] [list $name $offset]
+      }
+    }
+    if {![dict size $groups]} {
+      break
+    }
+    dict for {net entries} $groups {
+      set names [lmap entry $entries {lindex $entry 0}]
+      set before [lmap entry $entries {lindex $entry 1}]
+      set x 0.0
+      set y 0.0
+      foreach name $names {
+        lassign [pin_location [get_pins $name]] px py
+        set x [expr {$x + $px / [llength $names]}]
+        set y [expr {$y + $py / [llength $names]}]
+      }
+      incr count
+      delay_loads [get_nets $net] [get_pins $names] portdelay_$count [list $x $y]
+      puts [format "push out %d port registers on %s, %+.1f to %+.1f ps" [llength $names] $net \
+        [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
+    }
+  }
+  clock_parasitics
+  set left [dict values [port_offsets [register_offsets $clock]]]
+  puts [format "push out: %d delay buffers; %d port registers from %+.1f to %+.1f ps" $count \
+    [llength $left] [tcl::mathfunc::min {*}$left] [tcl::mathfunc::max {*}$left]]
+}
+
 set ::clock_tree_built 1
 clock_parasitics
 split_leaves 25.0 8.0 20.0
 pull_in_late core_clk 50.0 50.0
+push_out_early core_clk 40.0
 clock_parasitics
 set internal [view_latency [lsearch -inline $::env(SLOW_LIBERTY) *pifo_partition_ss.lib] core_clk]
 set registers [mean_clock_arrival core_clk slow]

@@ -105,6 +105,14 @@ pifo_top_SWAP_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 # the filler placer fills beside each flavour with that flavour's fillers
 pifo_top_SWAP_FILL := FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
+# global-route repair at the top: its last legalisation and reroute, and then
+# detailed routing, cost the port input paths about 20 ps of hold (+12.0 ps at
+# repair, -7.7 ps on the final extraction) and a scan-enable net 6% of slew
+# (327.6 ps at global route, 347.9 ps final), so hold repair there counts a
+# larger uncertainty at the registers that capture from an input port, and
+# design repair a slew margin (percent)
+pifo_top_GR_REPAIR := GR_SLEW_MARGIN=15 PORT_HOLD_MARGIN=25
+
 pifo_top_FAST_MACRO_LIBS := $(pifo_top_RAM_LIBS) $(PARTITION_OUT)/views/pifo_partition_ff.lib
 pifo_top_ROUTING_ADJUSTMENT := M2-M7 0.25
 pifo_top_GDS := $(CELL_GDS) $(pifo_top_SWAP_GDS) $(PARTITION_OUT)/final.gds
@@ -263,7 +271,7 @@ $(PARTITION_VIEWS) &: $(PARTITION_OUT)/views.hash
 define backend_rules
 $(1)_BACKEND_ENV = $$($(1)_ENV) SDC=$(FLOW_OUT)/$(1)/flow.sdc \
   SLOW_LIBERTY="$(SS_LIBERTY) $($(1)_MACRO_LIBS)" FAST_LIBERTY="$(FF_LIBERTY) $($(1)_FAST_MACRO_LIBS)" \
-  ROUTING_ADJUSTMENT="$($(1)_ROUTING_ADJUSTMENT)"
+  ROUTING_ADJUSTMENT="$($(1)_ROUTING_ADJUSTMENT)" GR_SLEW_MARGIN=0 PORT_HOLD_MARGIN=0 $($(1)_GR_REPAIR)
 # the eco and finish stages also time the flavours that swaps may bring in
 $(1)_LATE_ENV = $$($(1)_BACKEND_ENV) \
   SLOW_LIBERTY="$(SS_LIBERTY) $($(1)_MACRO_LIBS) $($(1)_SWAP_SLOW)" \
@@ -282,7 +290,7 @@ $(FLOW_OUT)/$(1)/cts.odb: $(FLOW_OUT)/$(1)/cts.hash
 	@grep -E '^(summary|clock|macro clock)' $(FLOW_OUT)/$(1)/cts.log
 
 $(FLOW_OUT)/$(1)/global_route.hash: FORCE $(FLOW_OUT)/$(1)/cts.odb
-	$$(call checksum,$(FLOW_OUT)/$(1)/cts.odb $(FLOW_DIR)/global_route.tcl $$($(1)_CORNER_FILES),$($(1)_ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(SETUP_REPAIR_TNS))
+	$$(call checksum,$(FLOW_OUT)/$(1)/cts.odb $(FLOW_DIR)/global_route.tcl $$($(1)_CORNER_FILES),$($(1)_ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(SETUP_REPAIR_TNS) $($(1)_GR_REPAIR))
 
 $(FLOW_OUT)/$(1)/global_route.odb: $(FLOW_OUT)/$(1)/global_route.hash
 	@echo "$(1): global route"
