@@ -1107,8 +1107,7 @@ The top's global-route repair keeps two margins for what its last
 legalisation, the reroute and detailed routing cost. Registers whose worst hold
 path starts at an input port are repaired against a hold uncertainty 25 ps
 above the specified one: on the top of runs/top_clock_tree.rst these paths
-went from +12.0 ps
-at repair to -7.7 ps on the final extraction. Slew is repaired with a 15%
+went from at least +12.0 ps at repair to -7.7 ps on the final extraction. Slew is repaired with a 15%
 margin: one scan-enable net went from 327.6 ps at global route to 347.9 ps
 final, against 320 ps. Both margins serve the repair only; timing is reported
 against the constraints.
