@@ -1103,14 +1103,14 @@ mean at SS a delay buffer (BUFx4) on a branch of its own, beside it, and
 repeats while any stays early. The partitions and axi_clk are then balanced to
 the register mean as before.
 
-The top's global-route repair keeps two margins for what its last
-legalisation, the reroute and detailed routing cost. Registers whose worst hold
-path starts at an input port are repaired against a hold uncertainty 25 ps
-above the specified one: on the top of runs/top_clock_tree.rst these paths
-went from at least +12.0 ps at repair to -7.7 ps on the final extraction. Slew is repaired with a 15%
-margin: one scan-enable net went from 327.6 ps at global route to 347.9 ps
-final, against 320 ps. Both margins serve the repair only; timing is reported
-against the constraints.
+The top's global-route repair keeps two margins for what its last legalisation,
+the reroute and detailed routing cost. Registers whose worst hold path starts
+at an input port are repaired against a hold uncertainty 25 ps above the
+specified one: on the top of runs/top_clock_tree.rst these paths went from at
+least +12.0 ps at repair to -7.7 ps on the final extraction. Slew is repaired
+with a 15% margin: a 150 um data net read 302.3 ps at global route, under the
+320 ps limit and so left alone, and 442.8 ps on the routed extraction. Both
+margins serve the repair only; timing is reported against the constraints.
 
 On the routed top this leaves no register clock pin above 60 ps at TT. The
 register skew of core_clk is 127 ps at SS and 79 ps at FF, and the port

@@ -106,11 +106,11 @@ pifo_top_SWAP_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 pifo_top_SWAP_FILL := FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # global-route repair at the top: its last legalisation and reroute, and then
-# detailed routing, cost the port input paths about 20 ps of hold (+12.0 ps at
-# repair, -7.7 ps on the final extraction) and a scan-enable net 6% of slew
-# (327.6 ps at global route, 347.9 ps final), so hold repair there counts a
-# larger uncertainty at the registers that capture from an input port, and
-# design repair a slew margin (percent)
+# detailed routing, cost the port input paths about 20 ps of hold (at least
+# +12.0 ps at repair, -7.7 ps on the final extraction), and a 150 um data net
+# read 302.3 ps of slew at global route and 442.8 ps routed (limit 320), so
+# hold repair there counts a larger uncertainty at the registers whose worst
+# hold path starts at an input port, and design repair a slew margin (percent)
 pifo_top_GR_REPAIR := GR_SLEW_MARGIN=15 PORT_HOLD_MARGIN=25
 
 pifo_top_FAST_MACRO_LIBS := $(pifo_top_RAM_LIBS) $(PARTITION_OUT)/views/pifo_partition_ff.lib
