@@ -198,3 +198,36 @@ the named stage. A dash means the stage was not reached.
      - 0
      - 3,816 (final, own cells)
      - top_clock_tree.rst
+   * - rebuild in a clean clone
+     - 159a72a
+     - pifo_partition
+     - GDS, views, sign-off
+     - +10.4 (sign-off)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 3,808 (routed)
+     - top_port_margins.rst
+   * - rebuild in a clean clone
+     - 159a72a
+     - pifo_top
+     - GDS, sign-off
+     - +24.7 (sign-off)
+     - 0
+     - -7.6 (SS, 4 endpoints), met at FF
+     - 0
+     - 0
+     - 3,816 (final, own cells)
+     - top_port_margins.rst
+   * - top port margins, trial
+     - e9a060d from the clock tree stage, working build
+     - pifo_top
+     - GDS, own scripts
+     - +11.4 (flow)
+     - 0
+     - +13.6 (SS), +3.0 (FF) (flow)
+     - 0
+     - 0
+     - \-
+     - top_port_margins.rst

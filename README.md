@@ -18,27 +18,23 @@ the cells after placement, runs/pifo_partition_final.png the partition.*
 
 ## Status
 
-The partition is **signed off**: `signoff run` ends in SIGNOFF PASS (27
-checks, runs/pifo_partition_signoff.txt). The top is **not**: its sign-off
-fails three checks and passes the other 26 (runs/pifo_top_signoff.txt). That
-run was stopped by the kernel's out-of-memory killer in its routing check,
-after every other check had reported, and routing, levels and goals were then
-run on their own. Clock slew at TT is within its limit on every
-register clock pin since the top's clock tree splits long leaves
-(runs/top_clock_tree.rst). What fails is port skew at SS (41 of 257 port
-registers up to 62 ps from the mean, against 56 ps), hold at SS on four input
-paths of port 0 (-7.6 ps) and data slew on two pins of one net (347.9 ps
-against 320 ps). Setup closes at +24.7 ps, and hold at FF and TT. Every own
-script passes except flat timing, which finds the same port-0 input paths
-(runs/own_checks_top_clock_tree.txt).
+The figures below come from one `make signoff` in a clean clone at commit
+`c9131b2`, run alone from an empty build folder (runs/top_port_margins.rst,
+runs/make_signoff_summary_c9131b2.txt). It built both levels to GDS and ran
+`signoff run` on each and every own script.
+
+The partition is **signed off**: SIGNOFF PASS, 27 checks
+(runs/pifo_partition_signoff.txt). The top passes every item of every check
+(runs/pifo_top_signoff.txt), but that run's verdict is **SIGNOFF FAIL**: it
+still listed pending rows for port skew, hold and data slew, the misses of
+the earlier top (runs/top_clock_tree.rst), and sign-off fails a pending row
+under which nothing fails. Those rows are removed from signoff/pending since;
+the top's sign-off has not been run again with the shorter list. Every own
+script passes, flat timing included.
 
 The RTL is frozen at commit `a4293c1`, and with it the outline of 880.20 x
-176.04 um. The partition's figures below come from one `make signoff` of this
-repository from an empty build folder (runs/clean_rebuild.rst), and were
-reproduced by a second one in a clean clone at commit `f7b7b28`. The top's
-figures come from the same build, with the top rebuilt from its clock tree
-stage at commit `3ebd081` (runs/top_clock_tree.rst). Every open item stands
-in signoff/pending with its figure.
+176.04 um (154,950 um2). Every open item stands in signoff/pending with its
+figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -49,17 +45,17 @@ in signoff/pending with its figure.
 | mutants caught, top, all / control | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | signoff pifo_top |
 | mutants caught, partition, all / control | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | signoff pifo_partition |
 | RTL line / branch coverage | 90% / 90% | 100% / 100% (partition), 100% / 99.75% (top), with written exclusions | signoff coverage, both levels (in CI) |
-| placed cells, whole block (taps and fill aside) | about 109,000 | 140,835 (4 x 28,967 + 24,967), 4,836 of them hold buffers at the top and 2,347 driving no load | make design-metrics |
+| placed cells, whole block (taps and fill aside) | about 109,000 | 141,496 (4 x 28,967 + 25,628), 5,091 of them hold buffers at the top and 2,347 driving no load | make design-metrics |
 | partition cells after synthesis | nearest 23,000 (40 to 64 sublists) | 27,048 with 40 sublists (24,240 without buffers and ties) | signoff pifo_partition size |
 | partition setup / hold, every mode, SS and FF | closed | setup +10.4 ps (SS), hold +8.8 ps (FF) | signoff pifo_partition |
-| top setup / hold, every mode, SS, FF and TT | closed | setup +24.7 ps (SS); hold -7.6 ps at SS on 4 endpoints, met at FF and TT | signoff pifo_top slack |
-| flat timing, both levels, every mode, SS and FF | closed | top with its four partitions: setup +31.1 ps (SS), hold -17.7 ps (SS) and -0.7 ps (FF) | make flat-timing |
-| slew, capacitance, fanout | within Liberty and SDC limits | none over in the partition; at the top two pins at 347.9 ps (SS) against 320 ps | signoff electrical |
-| clock slew at TT, port-register skew | 60 ps; 56 ps from the mean | within both in the partition; at the top, slew within 60 ps on every pin, skew 62.0 ps at SS on 41 port registers, within at TT and FF | signoff clocks |
+| top setup / hold, every mode, SS, FF and TT | closed | setup +18.4 ps (SS); hold +15.7 ps (SS), +12.1 ps (TT), +3.1 ps (FF) | signoff pifo_top slack |
+| flat timing, both levels, every mode, SS and FF | closed | top with its four partitions: setup +18.4 ps (SS), hold +6.3 ps (SS) and +2.1 ps (FF) | make flat-timing |
+| slew, capacitance, fanout | within Liberty and SDC limits | none over at either level | signoff electrical |
+| clock slew at TT, port-register skew | 60 ps; 56 ps from the mean | within both at both levels; at the top, port registers within 48.2 ps of the mean, register clock slew at most 29.6 ps at TT | signoff clocks |
 | partition utilization at placement start | 54% | 54.4% | flow floorplan check |
 | flops behind clock gates | at least 92% | 98.6% of the block, 16,053 of 16,276 (register-group gates alone: top 93.5%, partition 82.3%) | make gated-share-final |
-| SLVT share of cells | at most 28% | 0.001% (2 of 140,835 cells) | make design-metrics |
-| idle / one-port standard-cell power against full load | 15% / 40% | 13.0% / 34.7% (3.64, 9.68 and 27.93 mW of standard cells; block 5.19, 17.21 and 53.47 mW with macros) | make power |
+| SLVT share of cells | at most 28% | 0% (none of 141,496 cells) | make design-metrics |
+| idle / one-port standard-cell power against full load | 15% / 40% | 13.0% / 34.7% (3.65, 9.69 and 27.96 mW of standard cells; block 5.19, 17.22 and 53.51 mW with macros) | make power |
 | SRAM enables, idle / one port | none / that port's only | none at idle; with port 0 active, only its flow table and two sublist macros | make power |
 | static IR drop at 1.25 x full load, top / partition | 2.0% / 0.4% | 1.59% (VSS) and 1.52% (VDD) from the 70 bumps / 0.24% | make ir |
 | scan chains shift, SRAMs held off in shift | every chain | 76 chains (80 to 327 flops), 16 per partition (197 to 201), no SRAM enable while shifting | make scan-shift |
