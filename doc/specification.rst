@@ -846,13 +846,16 @@ active only that port's three macros are enabled.
      - Measured
    * - full load: all ports, minimum packets, random ranks
      - reference
-     - 27.89 mW
+     - 27.96 mW
    * - idle: clocks running, no traffic
      - at most 15% of full load
-     - 3.64 mW, 13.0%
+     - 3.65 mW, 13.0%
    * - one port at full rate, others idle
      - at most 40% of full load
-     - 9.68 mW, 34.7%
+     - 9.69 mW, 34.7%
+
+The measured figures come from make power in the make signoff run at c9131b2
+(runs/top_port_margins.rst).
 
 Macro power is taken as 2.0 mW per fakeram7_64x256 and 3.5 mW per
 fakeram7_2048x39 at full enable, scaled by the enable duty that the workload
@@ -1112,9 +1115,11 @@ with a 15% margin: a 150 um data net read 302.3 ps at global route, under the
 320 ps limit and so left alone, and 442.8 ps on the routed extraction. Both
 margins serve the repair only; timing is reported against the constraints.
 
-On the routed top this leaves no register clock pin above 60 ps at TT. The
-register skew of core_clk is 127 ps at SS and 79 ps at FF, and the port
-registers still spread beyond 56 ps from the mean at SS (runs/top_clock_tree.rst).
+On the routed top of the make signoff run at c9131b2 (runs/top_port_margins.rst),
+register clock slew is at most 29.6 ps at TT, the port registers lie within
+48.2 ps of the mean (limit 56.0 ps), and hold is met at every corner. The
+register skew of core_clk across the hierarchy is 119.7 ps at SS and 81.8 ps
+at FF (make clock-metrics).
 
 Root gates and long paths
 -------------------------
@@ -1293,7 +1298,7 @@ top's workload run.
      - Result
    * - setup and hold in every mode at SS, hold also at FF, 5% OCV
      - closed
-     - partition: setup +10.4 ps, hold +8.8 ps; top: setup +24.7 ps, hold -7.6 ps on 4 endpoints at SS, met at FF and TT
+     - partition: setup +10.4 ps, hold +8.8 ps; top: setup +18.4 ps, hold +3.1 ps (FF)
    * - cycles between accepted operations at each port, full load
      - 3 (bench figure cycles_per_packet)
      - 3 (RTL)
@@ -1302,16 +1307,16 @@ top's workload run.
      - 3 (RTL)
    * - SLVT share of cells
      - at most 28%
-     - 0.001% (2 of 140,835 cells)
+     - 0% (none of 141,496 cells)
    * - flops behind clock gates
      - at least 92%
      - 98.6% (16,053 of 16,276)
    * - idle standard-cell power
      - at most 15% of full load
-     - 3.64 mW, 13.0%
+     - 3.65 mW, 13.0%
    * - one-port standard-cell power
      - at most 40% of full load
-     - 9.68 mW, 34.7%
+     - 9.69 mW, 34.7%
    * - SRAM enables at idle
      - none asserted
      - none
@@ -1322,9 +1327,9 @@ top's workload run.
      - 2.0% at the top, 0.4% in a partition
      - top 1.59%, partition 0.24%
 
-The results above come from the rebuild of runs/clean_rebuild.rst for the
-partition and from runs/top_clock_tree.rst for the top, by the signoff command
-and the make targets that the README lists.
+The results above come from one make signoff in a clean clone at c9131b2
+(runs/top_port_margins.rst), by the signoff command and the make targets that
+the README lists.
 
 The routed top is repaired by cell swaps alone, so that its routing stands.
 Setup misses take a faster threshold-voltage flavour, up to SLVT, and hold

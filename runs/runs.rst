@@ -231,3 +231,25 @@ the named stage. A dash means the stage was not reached.
      - 0
      - \-
      - top_port_margins.rst
+   * - make signoff in a clean clone
+     - c9131b2
+     - pifo_partition
+     - GDS, views, sign-off
+     - +10.4 (sign-off)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 3,808 (routed)
+     - top_port_margins.rst
+   * - make signoff in a clean clone
+     - c9131b2
+     - pifo_top
+     - GDS, sign-off
+     - +18.4 (sign-off)
+     - 0
+     - +3.1 (FF), +15.7 (SS)
+     - 0
+     - 0
+     - 3,866 (final, own cells)
+     - top_port_margins.rst

@@ -24,15 +24,15 @@ pifo_top,bench_one_port_end_ns,13528.5
 pifo_top,bench_one_port_start_ns,3448.5
 pifo_top,bench_sustained_end_ns,14917.3
 pifo_top,bench_sustained_start_ns,4837.3
-pifo_top,cell_area_um2,3403.34
+pifo_top,cell_area_um2,3443.5
 pifo_top,core_area_um2,150406
 pifo_top,die_area_um2,154950
 pifo_top,excepted_endpoints,304
 pifo_top,exceptions,9
-pifo_top,hold_slack_ns,0.00385
+pifo_top,hold_slack_ns,0.003111
 pifo_top,period_ns,1.1199
-pifo_top,power_mw,37.2263
-pifo_top,setup_slack_ns,0.0103
+pifo_top,power_mw,37.292
+pifo_top,setup_slack_ns,0.018433
 pifo_top,synth_cells,16815
 pifo_top,timed_endpoints,22155
-pifo_top,wire_length_um,293956
+pifo_top,wire_length_um,294959

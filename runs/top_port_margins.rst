@@ -94,3 +94,35 @@ and the timing script above were then run on it; sign-off was not.
      - none
 
 Setup at the final stage fell from +24.7 to +11.4 ps; it is still met.
+
+make signoff at c9131b2
+-----------------------
+
+``make signoff`` was then run in a clean clone at c9131b2, which carries the
+change, from an empty build folder and with nothing else running beside it.
+It took 2 hours 23 minutes (runs/make_signoff_summary_c9131b2.txt). The
+top's stages gave the trial's figures up to global route; detailed routing
+ran at 8 threads and ended with 0 violations, and the top's final timing by
+the flow is setup +15.9 ps, hold +16.8 ps (SS) and +3.1 ps (FF).
+
+- pifo_partition: SIGNOFF PASS, 27 checks (runs/pifo_partition_signoff.txt).
+- pifo_top (runs/pifo_top_signoff.txt): every item of every check passes.
+  Setup is +18.4 ps (SS), hold +15.7 ps (SS), +12.1 ps (TT) and +3.1 ps (FF).
+  Port registers lie within 48.2 ps of the mean (limit 56.0 ps), register
+  clock slew is at most 29.6 ps at TT, and no pin is over a slew,
+  capacitance or fanout limit. The verdict is SIGNOFF FAIL all the same:
+  signoff/pending still had rows for the earlier top's port skew, hold and
+  data slew, and sign-off fails a pending row under which nothing fails
+  ("nothing fails under the pending row pifo_top:slack: remove the row",
+  and alike for clocks and electrical). The rows were removed at 174fb93.
+- Own scripts: all pass. Flat timing gives setup +18.4 ps, hold +6.3 ps (SS)
+  and +2.1 ps (FF). Placed cells are 141,496 (4 x 28,967 + 25,628), with
+  5,091 hold buffers at the top (4,395 at the clock tree, 696 at global
+  route), against 140,835 and 4,836 before. Standard-cell power is 3.65,
+  9.69 and 27.96 mW (13.0% and 34.7%), IR drop 1.59% at the top and 0.24% in
+  the partition, and 98.6% of flops are behind clock gates.
+
+The clean clone at 159a72a, built the same way just before (22:12 to 00:38
+UTC, runs/make_signoff_summary_159a72a.txt), gave every figure of
+runs/top_clock_tree.rst again: the same three sign-off misses at the top, the
+same flat-timing miss, 140,835 placed cells, and a passing partition.
