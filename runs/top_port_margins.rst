@@ -114,7 +114,9 @@ the flow is setup +15.9 ps, hold +16.8 ps (SS) and +3.1 ps (FF).
   signoff/pending still had rows for the earlier top's port skew, hold and
   data slew, and sign-off fails a pending row under which nothing fails
   ("nothing fails under the pending row pifo_top:slack: remove the row",
-  and alike for clocks and electrical). The rows were removed at 174fb93.
+  and alike for clocks and electrical). The rows were removed at 174fb93,
+  and ``signoff run signoff/pifo_top.toml`` on the same layouts then ended in
+  SIGNOFF PASS, 30 checks (runs/pifo_top_signoff_174fb93.txt).
 - Own scripts: all pass. Flat timing gives setup +18.4 ps, hold +6.3 ps (SS)
   and +2.1 ps (FF). Placed cells are 141,496 (4 x 28,967 + 25,628), with
   5,091 hold buffers at the top (4,395 at the clock tree, 696 at global

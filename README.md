@@ -23,14 +23,15 @@ The figures below come from one `make signoff` in a clean clone at commit
 runs/make_signoff_summary_c9131b2.txt). It built both levels to GDS and ran
 `signoff run` on each and every own script.
 
-The partition is **signed off**: SIGNOFF PASS, 27 checks
-(runs/pifo_partition_signoff.txt). The top passes every item of every check
-(runs/pifo_top_signoff.txt), but that run's verdict is **SIGNOFF FAIL**: it
-still listed pending rows for port skew, hold and data slew, the misses of
-the earlier top (runs/top_clock_tree.rst), and sign-off fails a pending row
-under which nothing fails. Those rows are removed from signoff/pending since;
-the top's sign-off has not been run again with the shorter list. Every own
-script passes, flat timing included.
+Both levels are **signed off**. The partition: SIGNOFF PASS, 27 checks
+(runs/pifo_partition_signoff.txt). The top passed every item of every check
+in that run (runs/pifo_top_signoff.txt), but its verdict was SIGNOFF FAIL,
+since signoff/pending still had rows for the misses of the earlier top
+(runs/top_clock_tree.rst) and sign-off fails a pending row under which
+nothing fails. With those rows removed (commit `174fb93`), `signoff run` on
+the same layouts ends in SIGNOFF PASS, 30 checks
+(runs/pifo_top_signoff_174fb93.txt). Every own script passes, flat timing
+included.
 
 The RTL is frozen at commit `a4293c1`, and with it the outline of 880.20 x
 176.04 um (154,950 um2). Every open item stands in signoff/pending with its
