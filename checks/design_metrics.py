@@ -39,6 +39,16 @@ def category(master):
     return "logic"
 
 
+def drives_nothing(inst):
+    for pin in inst.getITerms():
+        if not pin.isOutputSignal() or pin.getNet() is None:
+            continue
+        net = pin.getNet()
+        if net.getBTerms() or any(load.isInputSignal() for load in net.getITerms()):
+            return False
+    return True
+
+
 def measure(path):
     if not os.access(path, os.R_OK):
         fail(f"missing {path}")
@@ -54,6 +64,7 @@ def measure(path):
     scale = block.getDbUnitsPerMicron() ** 2
 
     counts = {name: 0 for name in CATEGORIES}
+    unloaded = []
     flavors = {name: 0 for name in THRESHOLDS.values()}
     cell_area = 0
     macro_area = 0
@@ -76,6 +87,8 @@ def measure(path):
         if kind == "tap":
             continue
         counts[kind] += 1
+        if drives_nothing(inst):
+            unloaded.append(inst.getName())
         flavor = FLAVOR.search(master.getName())
         if flavor is None:
             fail(f"{master.getName()} in {path} has no threshold suffix")
@@ -98,6 +111,7 @@ def measure(path):
         "flavors": flavors,
         "cells": sum(counts.values()),
         "macros": macros,
+        "unloaded": unloaded,
         "cell_area_um2": cell_area / scale,
         "row_area_um2": row_area / scale,
         "core_area_um2": core_area / scale,
@@ -143,4 +157,12 @@ share = 100 * slvt / whole_cells
 print(f"slvt share {share:.2f}% ({slvt} of {whole_cells} cells), limit {arguments.slvt_limit_pct:.0f}%")
 if share > arguments.slvt_limit_pct:
     fail(f"slvt share {share:.2f}% over {arguments.slvt_limit_pct:.0f}%")
+
+# every placed cell must drive a load
+unloaded = len(top["unloaded"]) + copies * len(partition["unloaded"])
+for level in (partition, top):
+    print(f"cells driving no load in {level['name']}: {len(level['unloaded'])}"
+          + "".join(f"\n  {name}" for name in level["unloaded"][:10]))
+if unloaded:
+    fail(f"{unloaded} cells of the block drive no load")
 print("CHECK design-metrics PASS")
