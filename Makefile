@@ -14,7 +14,7 @@ include checks/scan_shift.mk
 include checks/timing.mk
 include checks/power.mk
 
-.PHONY: help ci ci-function ci-mutants ci-placement ci-early lock gated-share gated-share-final signoff
+.PHONY: help ci ci-function ci-mutants ci-placement ci-early lock gated-share gated-share-final signoff route-recheck
 
 help:
 	@echo "make ci           checks run on every landing (about 20 minutes)"
@@ -63,6 +63,23 @@ gated-share-final:
 SIGNOFF_THREADS ?= 8
 SIGNOFF_BESIDE_THREADS ?= 6
 OWN_CHECKS := scan-shift four-state flat-timing clock-metrics design-metrics power ir gated-share-final
+
+# the router's own check of each finished database, and the kit's deck on
+# windows around its markers. A report, outside make signoff.
+RECHECK_OUT := build/checks/route_recheck
+RECHECK_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+
+route-recheck:
+	@mkdir -p $(RECHECK_OUT)
+	@for level in pifo_partition pifo_top; do \
+	  DATABASE=$(FLOW_OUT)/$$level/final.odb THREADS=4 REPORT=$(RECHECK_OUT)/$$level.rpt \
+	    openroad -no_splash -exit checks/route_recheck.tcl > $(RECHECK_OUT)/$${level}_check.log 2>&1 || exit 1; \
+	  test -f $(RECHECK_OUT)/$$level.rpt || { echo "$$level: no router report"; exit 1; }; \
+	  echo "== $$level"; \
+	  klayout -b -r checks/route_recheck.py -rd gds=$(FLOW_OUT)/$$level/final.gds -rd marker_report=$(RECHECK_OUT)/$$level.rpt \
+	    -rd deck=$(RECHECK_DECK) -rd out=$(RECHECK_OUT)/$${level}_windows | tee $(RECHECK_OUT)/$$level.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)

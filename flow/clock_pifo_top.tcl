@@ -57,6 +57,9 @@ proc view_latency {liberty port} {
 # so that the long wires reach only buffers and route on the clock layers, while
 # each leaf stays within a short reach of its driver. A macro or partition clock
 # pin, with 10 to 25 fF of its own, gets a buffer beside it beyond a shorter reach.
+# Clock gates count as leaf pins too: a gate 153 um from its driver saw 265 ps of
+# clock slew at FF once routed, and its registers 54 ps more latency than at
+# global route.
 proc pin_location {pin} {
   set object [sta::sta_to_db_pin $pin]
   if {$object eq "NULL" || $object eq ""} {
@@ -77,7 +80,8 @@ proc on_block {pin} {
 
 proc split_leaves {reach block_reach radius} {
   set leaves [dict create]
-  foreach pin [all_registers -clock_pins] {
+  set gates [get_pins -of_objects [get_cells -filter "ref_name=~ICG*"] -filter "lib_pin_name==CLK"]
+  foreach pin [concat [all_registers -clock_pins] $gates] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
       dict lappend leaves [get_full_name $net] $pin
