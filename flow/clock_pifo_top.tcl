@@ -1,5 +1,5 @@
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets
 
 set block [ord::get_db_block]
 
@@ -57,9 +57,6 @@ proc view_latency {liberty port} {
 # so that the long wires reach only buffers and route on the clock layers, while
 # each leaf stays within a short reach of its driver. A macro or partition clock
 # pin, with 10 to 25 fF of its own, gets a buffer beside it beyond a shorter reach.
-# Clock gates count as leaf pins too: a gate 153 um from its driver saw 265 ps of
-# clock slew at FF once routed, and its registers 54 ps more latency than at
-# global route.
 proc pin_location {pin} {
   set object [sta::sta_to_db_pin $pin]
   if {$object eq "NULL" || $object eq ""} {
@@ -80,8 +77,7 @@ proc on_block {pin} {
 
 proc split_leaves {reach block_reach radius} {
   set leaves [dict create]
-  set gates [get_pins -of_objects [get_cells -filter "ref_name=~ICG*"] -filter "lib_pin_name==CLK"]
-  foreach pin [concat [all_registers -clock_pins] $gates] {
+  foreach pin [all_registers -clock_pins] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
       dict lappend leaves [get_full_name $net] $pin
