@@ -53,10 +53,6 @@ puts $constraints "set_driving_cell $::env(ABC_DRIVER)"
 puts $constraints "set_load $::env(ABC_LOAD)"
 close $constraints
 yosys abc -D $::env(CLOCK_PERIOD) {*}$liberty_args {*}$dont_use -constr $out/abc.constr
-
-# keep wires hold the compare and select trees through mapping, and once it
-# is done their bits that drive nothing would stay as dead cells
-yosys setattr -unset keep w:*
 yosys opt_clean -purge
 
 # ties and port buffers

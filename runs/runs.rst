@@ -253,3 +253,47 @@ the named stage. A dash means the stage was not reached.
      - 0
      - 3,866 (final, own cells)
      - top_port_margins.rst
+   * - make signoff in a clean clone, synthesis without dead cells, trees without dummy loads
+     - bbf3f35
+     - pifo_partition
+     - GDS, views, sign-off (SIGNOFF PASS)
+     - +12.7 (sign-off)
+     - 0
+     - +10.0 (FF), +17.0 (SS)
+     - 0
+     - 0
+     - \-
+     - dead_cells.rst
+   * - same run
+     - bbf3f35
+     - pifo_top
+     - routed, extracted, eco
+     - +15.9 (flow)
+     - 0
+     - -50.9 (FF), -34.2 (SS)
+     - 0
+     - \-
+     - \-
+     - dead_cells.rst
+   * - top from its clock tree, clock gates in the leaf split
+     - abae0c2
+     - pifo_top
+     - routed, extracted, eco
+     - +13.8 (flow)
+     - 0
+     - -7.5 (FF), +8.0 (SS)
+     - 0
+     - \-
+     - \-
+     - dead_cells.rst
+   * - top from its clock tree, clock step as at c9131b2
+     - 56be900
+     - pifo_top
+     - routed, extracted, eco
+     - +6.0 (flow)
+     - 0
+     - -23.2 (FF), -6.7 (SS)
+     - 0
+     - \-
+     - \-
+     - dead_cells.rst

@@ -30,8 +30,12 @@ since signoff/pending still had rows for the misses of the earlier top
 (runs/top_clock_tree.rst) and sign-off fails a pending row under which
 nothing fails. With those rows removed (commit `174fb93`), `signoff run` on
 the same layouts ends in SIGNOFF PASS, 30 checks
-(runs/pifo_top_signoff_174fb93.txt). Every own script passes, flat timing
-included.
+(runs/pifo_top_signoff_174fb93.txt). Every own script passed in that run,
+flat timing included. The dead-cell check that checks/design_metrics.py has
+had since then fails on those layouts: 614 cells drive no load (119 in each
+partition, 138 at the top; signoff/pending, dead_cells). Three tops built
+without them were not signed off (runs/dead_cells.rst), so the flow stays as
+at `c9131b2`.
 
 The RTL is frozen at commit `a4293c1`, and with it the outline of 880.20 x
 176.04 um (154,950 um2). Every open item stands in signoff/pending with its
@@ -46,7 +50,7 @@ figure.
 | mutants caught, top, all / control | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | signoff pifo_top |
 | mutants caught, partition, all / control | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | signoff pifo_partition |
 | RTL line / branch coverage | 90% / 90% | 100% / 100% (partition), 100% / 99.75% (top), with written exclusions | signoff coverage, both levels (in CI) |
-| placed cells, whole block (taps and fill aside) | about 109,000 | 141,496 (4 x 28,967 + 25,628), 5,091 of them hold buffers at the top and 2,347 driving no load | make design-metrics |
+| placed cells, whole block (taps and fill aside) | about 109,000 | 141,496 (4 x 28,967 + 25,628), 5,091 of them hold buffers at the top, 614 driving no load and 1,733 dummy loads of the clock trees | make design-metrics |
 | partition cells after synthesis | nearest 23,000 (40 to 64 sublists) | 27,048 with 40 sublists (24,240 without buffers and ties) | signoff pifo_partition size |
 | partition setup / hold, every mode, SS and FF | closed | setup +10.4 ps (SS), hold +8.8 ps (FF) | signoff pifo_partition |
 | top setup / hold, every mode, SS, FF and TT | closed | setup +18.4 ps (SS); hold +15.7 ps (SS), +12.1 ps (TT), +3.1 ps (FF) | signoff pifo_top slack |
@@ -61,7 +65,7 @@ figure.
 | static IR drop at 1.25 x full load, top / partition | 2.0% / 0.4% | 1.59% (VSS) and 1.52% (VDD) from the 70 bumps / 0.24% | make ir |
 | scan chains shift, SRAMs held off in shift | every chain | 76 chains (80 to 327 flops), 16 per partition (197 to 201), no SRAM enable while shifting | make scan-shift |
 | no unknown control output after reset (four-state) | none | none in 2,423 cycles | make four-state |
-| DRC / LVS | no class beyond a stock block's | pass at both levels | signoff drc, lvs |
+| DRC / LVS | no class beyond a stock block's | pass at both levels; the router's recheck of the final databases reports 362 markers (partition) and 270 (top), beside which the kit's deck finds only stock-rule markers (pending route_recheck) | signoff drc, lvs; make route-recheck |
 
 Capacity is 320 descriptors per port (8 per sublist, 40 sublists), and
 sublists are never merged. Both depart from the requirements' Function section
@@ -96,9 +100,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, read where it lies.
 | `make gds-partition gds-top` | each level through clock tree, routing, an ECO round on the routed database, timed on its own extraction (in the partition, buffers and resizing for slew, setup and hold; at the top, swaps that keep the routing: VT flavours, HB2xp67 for BUFx2 on hold misses, wider buffers for slew), fill, extraction and GDS; the partition's views for the top; the top's bump list, checked against its straps and the sign-off feed points |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, and the checks below (hours) |
 | `make scan-shift four-state` | scan shift simulation of every chain in the final netlists; four-state Icarus simulation of the RTL through reset |
-| `make flat-timing clock-metrics design-metrics` | flat timing of both levels' final netlists with each instance's parasitics; insertion delay and skew; utilization, cell classes and SLVT share |
+| `make flat-timing clock-metrics design-metrics` | flat timing of both levels' final netlists with each instance's parasitics; insertion delay and skew; utilization, cell classes, SLVT share and cells that drive no load |
 | `make power ir` | standard-cell power at idle, one port and full load with duty-scaled macro power and SRAM enables; static IR drop per workload at both levels |
 | `make gated-share-final` | share of flops behind a clock gate in the final databases |
+| `make route-recheck` | the detailed router's check on each level's final database, and the kit's deck on windows of the GDS around its markers (a report, outside make signoff) |
 
 The test command is `make ci`.
 
