@@ -158,11 +158,19 @@ print(f"slvt share {share:.2f}% ({slvt} of {whole_cells} cells), limit {argument
 if share > arguments.slvt_limit_pct:
     fail(f"slvt share {share:.2f}% over {arguments.slvt_limit_pct:.0f}%")
 
-# every placed cell must drive a load
-unloaded = len(top["unloaded"]) + copies * len(partition["unloaded"])
+# every placed cell must drive a load. The tree builder's dummy loads
+# (clkload*) balance branch loads and are counted apart.
+dummy = {}
+idle = {}
 for level in (partition, top):
-    print(f"cells driving no load in {level['name']}: {len(level['unloaded'])}"
-          + "".join(f"\n  {name}" for name in level["unloaded"][:10]))
-if unloaded:
-    fail(f"{unloaded} cells of the block drive no load")
+    dummy[level["name"]] = [name for name in level["unloaded"] if name.startswith("clkload")]
+    idle[level["name"]] = [name for name in level["unloaded"] if not name.startswith("clkload")]
+    print(f"cells driving no load in {level['name']}: {len(idle[level['name']])}, and "
+          f"{len(dummy[level['name']])} dummy loads of the clock tree"
+          + "".join(f"\n  {name}" for name in idle[level["name"]][:10]))
+whole_dummy = len(dummy[top["name"]]) + copies * len(dummy[partition["name"]])
+whole_idle = len(idle[top["name"]]) + copies * len(idle[partition["name"]])
+print(f"block: {whole_idle} cells driving no load, {whole_dummy} dummy loads")
+if whole_idle:
+    fail(f"{whole_idle} cells of the block drive no load")
 print("CHECK design-metrics PASS")

@@ -53,6 +53,8 @@ ABSTRACT_LIB := $(PARTITION_OUT)/views/pifo_partition_ss.lib
 PARTITION_VIEWS := $(ABSTRACT_LEF) $(foreach corner,ss ff tt,$(PARTITION_OUT)/views/pifo_partition_$(corner).lib)
 
 pifo_partition_FLATTEN := 1
+# drop keep after mapping and purge the bits that drive nothing
+pifo_partition_PURGE_DEAD := 1
 pifo_partition_BLACKBOXES :=
 pifo_partition_MACRO_LEFS := $(call ram_lef,fakeram7_64x256)
 pifo_partition_RAM_LIBS := $(call ram_lib,fakeram7_64x256)
@@ -62,6 +64,9 @@ pifo_partition_CLOCK_LAYERS := M4-M6
 pifo_partition_IMAGE_HEIGHT := 1200
 
 pifo_top_FLATTEN := 0
+# the top keeps them (pending dead_cells): purged, its placement moved and the
+# top clock step missed hold at FF in three runs (runs/dead_cells.rst)
+pifo_top_PURGE_DEAD := 0
 pifo_top_BLACKBOXES := pifo_partition
 pifo_top_MACRO_LEFS := $(call ram_lef,fakeram7_2048x39) $(ABSTRACT_LEF)
 pifo_top_RAM_LIBS := $(call ram_lib,fakeram7_2048x39) $(call ram_lib,fakeram7_64x256)
@@ -150,11 +155,11 @@ $(1)_ENV = DESIGN=$(1) LEVEL_DIR=$(FLOW_OUT)/$(1) \
   SETTINGS=$(FLOW_DIR)/$(1).toml
 
 $(FLOW_OUT)/$(1)/synth.hash: FORCE | $(SS_LIBERTY)
-	$$(call checksum,$(FLOW_RTL) $(FLOW_DIR)/synth.tcl $($(1)_RAM_LIBS),$($(1)_FLATTEN) $($(1)_BLACKBOXES) $(DONT_USE) $(SS_LIBERTY))
+	$$(call checksum,$(FLOW_RTL) $(FLOW_DIR)/synth.tcl $($(1)_RAM_LIBS),$($(1)_FLATTEN) $($(1)_PURGE_DEAD) $($(1)_BLACKBOXES) $(DONT_USE) $(SS_LIBERTY))
 
 $(FLOW_OUT)/$(1)/synth.v: $(FLOW_OUT)/$(1)/synth.hash
 	@echo "$(1): synthesis"
-	@DESIGN=$(1) LEVEL_DIR=$(FLOW_OUT)/$(1) FLATTEN=$($(1)_FLATTEN) BLACKBOXES="$($(1)_BLACKBOXES)" \
+	@DESIGN=$(1) LEVEL_DIR=$(FLOW_OUT)/$(1) FLATTEN=$($(1)_FLATTEN) PURGE_DEAD=$($(1)_PURGE_DEAD) BLACKBOXES="$($(1)_BLACKBOXES)" \
 	  RTL_FILES="$(FLOW_RTL)" MACRO_LIBERTY="$($(1)_RAM_LIBS)" \
 	  $(YOSYS) -l $(FLOW_OUT)/$(1)/synth.log -c $(FLOW_DIR)/synth.tcl
 	@grep -E "Number of cells|Chip area" $(FLOW_OUT)/$(1)/synth_stat.txt | tail -2

@@ -56,7 +56,9 @@ yosys abc -D $::env(CLOCK_PERIOD) {*}$liberty_args {*}$dont_use -constr $out/abc
 
 # keep wires hold the compare and select trees through mapping, and once it
 # is done their bits that drive nothing would stay as dead cells
-yosys setattr -unset keep w:*
+if {$::env(PURGE_DEAD)} {
+  yosys setattr -unset keep w:*
+}
 yosys opt_clean -purge
 
 # ties and port buffers
