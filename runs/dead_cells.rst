@@ -175,10 +175,34 @@ three weaknesses that these runs show:
 - It judges a move by clock arrival alone, so a buffer can end on a long wire
   (wire4912, 449.8 and 366.9 ps of slew).
 
-The flow change was therefore withdrawn: flow/synth.tcl and both clock
-steps are as at c9131b2, and the layouts and sign-off of
-runs/top_port_margins.rst stand. The partition without dummy loads and
-without dead cells was signed off, but its views change the top's tree, so
-it cannot be taken alone. The dead-cell check of checks/design_metrics.py
-stays: on the c9131b2 layouts it fails with 614 cells that drive no load
+The flow change was therefore withdrawn at 01e0fa8, and then taken again
+for the partition alone, as below.
+
+Partition only (764b185)
+------------------------
+
+764b185 purges the bits that drive nothing in the partition's synthesis
+alone (PURGE_DEAD per level in flow/flow.mk) and keeps the partition's tree
+without dummy loads; the top's synthesis and clock step are as at c9131b2,
+so its netlist is the same. ``make signoff`` in a clean clone at 764b185,
+from an empty build folder (runs/make_signoff_summary_764b185.txt):
+
+- pifo_partition: SIGNOFF PASS, 27 checks; 26,926 cells after synthesis,
+  28,450 placed, none without a load; setup +12.7 ps (SS), hold +10.0 ps (FF).
+- pifo_top: SIGNOFF PASS, 29 checks; setup +12.7 ps (SS), hold +16.5 ps (SS),
+  +11.4 ps (TT) and +3.3 ps (FF); port registers within 39.2 ps of the mean
+  at SS. The flow's figures: clock tree 4,432 hold buffers and 36 pull-in
+  moves; global route setup -28.2 ps, hold +17.4 ps (SS) and -38.9 ps (FF)
+  with 2,089 hold buffers; final setup +12.7 ps, hold +16.5 ps (SS) and
+  +3.3 ps (FF).
+- Own scripts: all pass but design-metrics, which fails on the top's 138
+  cells without a load (and counts its 239 dummy loads apart). Flat timing:
+  setup +27.7 ps (SS), hold +16.5 ps (SS) and +3.2 ps (FF).
+- 139,609 placed cells in the block (4 x 28,450 + 25,809), 1,887 fewer than
+  at c9131b2.
+
+The top's hold at FF reads 38.9 ps short at global route and +3.3 ps once
+routed, a margin as thin as at c9131b2 (+3.1 ps): its clock step's
+weaknesses above still stand. The dead-cell check of
+checks/design_metrics.py stays, and the top's 138 cells remain open
 (signoff/pending, dead_cells).

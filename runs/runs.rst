@@ -297,3 +297,25 @@ the named stage. A dash means the stage was not reached.
      - \-
      - \-
      - dead_cells.rst
+   * - make signoff in a clean clone, dead bits purged in the partition only
+     - 764b185
+     - pifo_partition
+     - GDS, views, sign-off (SIGNOFF PASS)
+     - +12.7 (sign-off)
+     - 0
+     - +10.0 (FF), +17.0 (SS)
+     - 0
+     - 0
+     - 3,787 (final)
+     - dead_cells.rst
+   * - same run
+     - 764b185
+     - pifo_top
+     - GDS, sign-off (SIGNOFF PASS)
+     - +12.7 (sign-off)
+     - 0
+     - +3.3 (FF), +16.5 (SS)
+     - 0
+     - 0
+     - 3,881 (final, own cells)
+     - dead_cells.rst

@@ -19,23 +19,18 @@ the cells after placement, runs/pifo_partition_final.png the partition.*
 ## Status
 
 The figures below come from one `make signoff` in a clean clone at commit
-`c9131b2`, run alone from an empty build folder (runs/top_port_margins.rst,
-runs/make_signoff_summary_c9131b2.txt). It built both levels to GDS and ran
+`764b185`, run from an empty build folder beside one CI run
+(runs/make_signoff_summary_764b185.txt, runs/dead_cells.rst). Its flow and
+checks are those of the merge `401a63f`. It built both levels to GDS and ran
 `signoff run` on each and every own script.
 
-Both levels are **signed off**. The partition: SIGNOFF PASS, 27 checks
-(runs/pifo_partition_signoff.txt). The top passed every item of every check
-in that run (runs/pifo_top_signoff.txt), but its verdict was SIGNOFF FAIL,
-since signoff/pending still had rows for the misses of the earlier top
-(runs/top_clock_tree.rst) and sign-off fails a pending row under which
-nothing fails. With those rows removed (commit `174fb93`), `signoff run` on
-the same layouts ends in SIGNOFF PASS, 30 checks
-(runs/pifo_top_signoff_174fb93.txt). Every own script passed in that run,
-flat timing included. The dead-cell check that checks/design_metrics.py has
-had since then fails on those layouts: 614 cells drive no load (119 in each
-partition, 138 at the top; signoff/pending, dead_cells). Three tops built
-without them were not signed off (runs/dead_cells.rst), so the flow stays as
-at `c9131b2`.
+Both levels are **signed off**: the partition SIGNOFF PASS, 27 checks
+(runs/pifo_partition_signoff.txt), the top SIGNOFF PASS, 29 checks
+(runs/pifo_top_signoff.txt). Every own script passes, flat timing included,
+except design-metrics, which fails on 138 cells of the top's netlist that
+drive no load (signoff/pending, dead_cells). The partition is synthesized
+without such cells and its clock tree built without dummy loads; the top
+keeps both, since three tops built without them missed hold at FF.
 
 The RTL is frozen at commit `a4293c1`, and with it the outline of 880.20 x
 176.04 um (154,950 um2). Every open item stands in signoff/pending with its
@@ -50,22 +45,22 @@ figure.
 | mutants caught, top, all / control | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | signoff pifo_top |
 | mutants caught, partition, all / control | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | signoff pifo_partition |
 | RTL line / branch coverage | 90% / 90% | 100% / 100% (partition), 100% / 99.75% (top), with written exclusions | signoff coverage, both levels (in CI) |
-| placed cells, whole block (taps and fill aside) | about 109,000 | 141,496 (4 x 28,967 + 25,628), 5,091 of them hold buffers at the top, 614 driving no load and 1,733 dummy loads of the clock trees | make design-metrics |
-| partition cells after synthesis | nearest 23,000 (40 to 64 sublists) | 27,048 with 40 sublists (24,240 without buffers and ties) | signoff pifo_partition size |
-| partition setup / hold, every mode, SS and FF | closed | setup +10.4 ps (SS), hold +8.8 ps (FF) | signoff pifo_partition |
-| top setup / hold, every mode, SS, FF and TT | closed | setup +18.4 ps (SS); hold +15.7 ps (SS), +12.1 ps (TT), +3.1 ps (FF) | signoff pifo_top slack |
-| flat timing, both levels, every mode, SS and FF | closed | top with its four partitions: setup +18.4 ps (SS), hold +6.3 ps (SS) and +2.1 ps (FF) | make flat-timing |
+| placed cells, whole block (taps and fill aside) | about 109,000 | 139,609 (4 x 28,450 + 25,809), 6,521 of them hold buffers at the top, 138 driving no load and 239 dummy loads of the top's clock tree | make design-metrics |
+| partition cells after synthesis | nearest 23,000 (40 to 64 sublists) | 26,926 with 40 sublists | signoff pifo_partition size |
+| partition setup / hold, every mode, SS and FF | closed | setup +12.7 ps (SS), hold +10.0 ps (FF) | signoff pifo_partition |
+| top setup / hold, every mode, SS, FF and TT | closed | setup +12.7 ps (SS); hold +16.5 ps (SS), +11.4 ps (TT), +3.3 ps (FF) | signoff pifo_top slack |
+| flat timing, both levels, every mode, SS and FF | closed | top with its four partitions: setup +27.7 ps (SS), hold +16.5 ps (SS) and +3.2 ps (FF) | make flat-timing |
 | slew, capacitance, fanout | within Liberty and SDC limits | none over at either level | signoff electrical |
-| clock slew at TT, port-register skew | 60 ps; 56 ps from the mean | within both at both levels; at the top, port registers within 48.2 ps of the mean, register clock slew at most 29.6 ps at TT | signoff clocks |
+| clock slew at TT, port-register skew | 60 ps; 56 ps from the mean | within both at both levels; at the top, port registers within 39.2 ps of the mean, register clock slew at most 28.3 ps at TT | signoff clocks |
 | partition utilization at placement start | 54% | 54.4% | flow floorplan check |
 | flops behind clock gates | at least 92% | 98.6% of the block, 16,053 of 16,276 (register-group gates alone: top 93.5%, partition 82.3%) | make gated-share-final |
-| SLVT share of cells | at most 28% | 0% (none of 141,496 cells) | make design-metrics |
-| idle / one-port standard-cell power against full load | 15% / 40% | 13.0% / 34.7% (3.65, 9.69 and 27.96 mW of standard cells; block 5.19, 17.22 and 53.51 mW with macros) | make power |
+| SLVT share of cells | at most 28% | 0.06% (83 of 139,609 cells, at the top) | make design-metrics |
+| idle / one-port standard-cell power against full load | 15% / 40% | 13.5% / 35.0% (3.61, 9.35 and 26.72 mW of standard cells; block 5.15, 16.88 and 52.26 mW with macros) | make power |
 | SRAM enables, idle / one port | none / that port's only | none at idle; with port 0 active, only its flow table and two sublist macros | make power |
-| static IR drop at 1.25 x full load, top / partition | 2.0% / 0.4% | 1.59% (VSS) and 1.52% (VDD) from the 70 bumps / 0.24% | make ir |
+| static IR drop at 1.25 x full load, top / partition | 2.0% / 0.4% | 1.54% (VSS) and 1.47% (VDD) from the 70 bumps / 0.34% | make ir |
 | scan chains shift, SRAMs held off in shift | every chain | 76 chains (80 to 327 flops), 16 per partition (197 to 201), no SRAM enable while shifting | make scan-shift |
 | no unknown control output after reset (four-state) | none | none in 2,423 cycles | make four-state |
-| DRC / LVS | no class beyond a stock block's | pass at both levels; the router's recheck of the final databases reports 362 markers (partition) and 270 (top), beside which the kit's deck finds only stock-rule markers (pending route_recheck) | signoff drc, lvs; make route-recheck |
+| DRC / LVS | no class beyond a stock block's | pass at both levels; the router's recheck of the final databases at c9131b2 reports 362 markers (partition) and 270 (top), beside which the kit's deck finds only stock-rule markers (pending route_recheck) | signoff drc, lvs; make route-recheck |
 
 Capacity is 320 descriptors per port (8 per sublist, 40 sublists), and
 sublists are never merged. Both depart from the requirements' Function section
