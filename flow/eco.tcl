@@ -97,5 +97,8 @@ dict for {name net} $nets {
 puts "eco: $changed cells new or changed, $removed removed, [dict size $nets] nets to route again"
 global_route -end_incremental
 
+source $::env(FLOW_DIR)/cut_spacing.tcl
+set kit_spacing [set_cut_spacing V1 $::env(ROUTE_V1_SPACING)]
 detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+set_cut_spacing V1 $kit_spacing
 write_db $::env(LEVEL_DIR)/eco.odb

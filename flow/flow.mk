@@ -86,6 +86,8 @@ export HOLD_MARGIN := 12
 export SETUP_REPAIR_TNS := 0
 export MACRO_CLOCK_GATE := ICGx8DC
 export DROUTE_END_ITER := 30
+# V1 spacing for the detailed router (flow/cut_spacing.tcl); the kit's LEF gives 0.018
+export ROUTE_V1_SPACING := 0.027
 export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -309,7 +311,7 @@ $(FLOW_OUT)/$(1)/global_route.odb: $(FLOW_OUT)/$(1)/global_route.hash
 	@grep -E '^(summary|clock)|Total +[0-9]' $(FLOW_OUT)/$(1)/global_route.log
 
 $(FLOW_OUT)/$(1)/routed.hash: FORCE $(FLOW_OUT)/$(1)/global_route.odb
-	$$(call checksum,$(FLOW_OUT)/$(1)/global_route.odb $(FLOW_DIR)/detail_route.tcl,$(DROUTE_END_ITER))
+	$$(call checksum,$(FLOW_OUT)/$(1)/global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/cut_spacing.tcl,$(DROUTE_END_ITER) $(ROUTE_V1_SPACING))
 
 $(FLOW_OUT)/$(1)/routed.odb: $(FLOW_OUT)/$(1)/routed.hash
 	@echo "$(1): detailed route"
@@ -319,7 +321,7 @@ $(FLOW_OUT)/$(1)/routed.odb: $(FLOW_OUT)/$(1)/routed.hash
 
 # last repairs on the routed database, timed on its own extraction
 $(FLOW_OUT)/$(1)/eco.hash: FORCE $(FLOW_OUT)/$(1)/routed.odb | $($(1)_SWAP_SLOW) $($(1)_SWAP_FAST)
-	$$(call checksum,$(FLOW_OUT)/$(1)/routed.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $$($(1)_CORNER_FILES) $$($(1)_SWAP_FILES),$($(1)_ECO_MARGINS) $(DROUTE_END_ITER) $($(1)_VT_REPAIR) $($(1)_ECO_BUFFERS))
+	$$(call checksum,$(FLOW_OUT)/$(1)/routed.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/cut_spacing.tcl $$($(1)_CORNER_FILES) $$($(1)_SWAP_FILES),$($(1)_ECO_MARGINS) $(DROUTE_END_ITER) $(ROUTE_V1_SPACING) $($(1)_VT_REPAIR) $($(1)_ECO_BUFFERS))
 
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.hash
 	@echo "$(1): eco"
