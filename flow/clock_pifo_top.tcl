@@ -50,6 +50,8 @@ proc view_latency {liberty port} {
 # whose registers lie far from its driver therefore reached them over M2 and M3,
 # at up to 163 ps of clock slew at TT against a limit of 60. Every such leaf's
 # register pins are grouped by place, and each group gets a buffer at its centre,
+# as does a register-group gate far from its driver (the north port registers'
+# gates stood up to 113 um from theirs), so that the pull-in can move it up,
 # so that the long wires reach only buffers and route on the clock layers, while
 # each leaf stays within a short reach of its driver. A macro or partition clock
 # pin, with 10 to 25 fF of its own, gets a buffer beside it beyond a shorter reach.
@@ -73,7 +75,10 @@ proc on_block {pin} {
 
 proc split_leaves {reach block_reach radius} {
   set leaves [dict create]
-  foreach pin [all_registers -clock_pins] {
+  set gates [lmap cell [get_cells -quiet * -filter "ref_name=~ICG*"] {
+    expr {[is_group_gate $cell] ? [input_pin $cell] : [continue]}
+  }]
+  foreach pin [concat [all_registers -clock_pins] $gates] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
       dict lappend leaves [get_full_name $net] $pin
@@ -141,7 +146,11 @@ proc split_leaves {reach block_reach radius} {
 # arrive late, because their branch buffers hang on the tree's last level. Such a
 # branch buffer moves up to the net that feeds its parent buffer, one level at a
 # time while every register below it stays late and the move gains time; a
-# parent left without loads is removed.
+# parent left without loads is removed. A register-group gate stays with its
+# registers, and the climb starts at its driver. Port registers are pulled in
+# to 10 ps after the mean rather than 50, because the north port registers of
+# build B stood 43 ps after the mean in this estimate and 97 ps after it in
+# the routed top, against sign-off's 56.
 proc register_offsets {clock} {
   set mean [mean_clock_arrival $clock slow]
   set offsets [dict create]
@@ -153,7 +162,27 @@ proc register_offsets {clock} {
 }
 
 proc input_pin {cell} {
+  if {[string match ICG* [master_of $cell]]} {
+    return [get_pins [get_full_name $cell]/CLK]
+  }
   return [get_pins -of_objects $cell -filter "direction==input"]
+}
+
+# a register-group gate: a clock gate whose loads are registers only
+proc is_group_gate {cell} {
+  if {[llength $cell] != 1 || ![string match ICG* [master_of $cell]]} {
+    return 0
+  }
+  set net [output_net $cell]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    if {[on_block $load]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc output_net {cell} {
@@ -200,27 +229,45 @@ proc move_input {cell net} {
   connect_pin $net $pin
 }
 
-proc pull_in_late {clock late early} {
+proc pull_in_late {clock late port_late early} {
   set moves 0
   set tried {}
+  set limits [dict create]
+  set ports [dict create]
+  foreach name [port_registers] {
+    dict set ports $name 1
+  }
   for {set round 0} {$round < 40} {incr round} {
     clock_parasitics
     set offsets [register_offsets $clock]
+    if {![dict size $limits]} {
+      foreach name [dict keys $offsets] {
+        set cell [get_full_name [get_cells -of_objects [get_pins $name]]]
+        dict set limits $name [expr {[dict exists $ports $cell] ? $port_late : $late}]
+      }
+    }
     set moved 0
     foreach entry [lsort -real -decreasing -index 1 [lmap {name offset} $offsets {list $name $offset}]] {
       lassign $entry name offset
-      if {$offset <= $late} {
+      if {$offset <= $port_late} {
         break
       }
+      if {$offset <= [dict get $limits $name]} {
+        continue
+      }
       set branch [driver_of $::register_pin($name)]
+      if {[is_group_gate $branch]} {
+        set branch [driver_of [input_pin $branch]]
+      }
       while {[is_buffer $branch]} {
         set parent [driver_of [input_pin $branch]]
         if {![is_buffer $parent]} {
           break
         }
         set cone [cone_registers $branch $offsets]
+        set excess [lmap register $cone {expr {[dict get $offsets $register] - [dict get $limits $register]}}]
         set before [lmap register $cone {dict get $offsets $register}]
-        if {![llength $cone] || [tcl::mathfunc::min {*}$before] <= $late} {
+        if {![llength $cone] || [tcl::mathfunc::min {*}$excess] <= 0} {
           set branch $parent
           continue
         }
@@ -370,7 +417,7 @@ set internal [view_latency [lsearch -inline $::env(SLOW_LIBERTY) *pifo_partition
 balance_taps $taps $internal
 clock_parasitics
 split_leaves 25.0 8.0 20.0
-pull_in_late core_clk 50.0 50.0
+pull_in_late core_clk 50.0 10.0 50.0
 push_out_early core_clk 40.0
 clock_parasitics
 set registers [mean_clock_arrival core_clk slow]
