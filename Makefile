@@ -9,6 +9,7 @@ SIGNOFF_OUT := build/signoff
 include tb/tb.mk
 include tb/unit/unit.mk
 include flow/flow.mk
+include flow/views.mk
 include checks/four_state.mk
 include checks/scan_shift.mk
 include checks/timing.mk
@@ -22,6 +23,7 @@ help:
 	@echo "make unit         partition unit bench"
 	@echo "make place-partition place-top   flow through placement"
 	@echo "make gds-partition gds-top       flow to GDS"
+	@echo "make views views-check       hand-off views in build/views, and the top's model against flat timing"
 	@echo "make signoff      every level to GDS, the sign-off command and the own checks (hours)"
 
 lock:
