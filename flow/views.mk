@@ -11,9 +11,7 @@ VIEWS_LIBERTY_ss := $(SS_LIBERTY) $(SL_SS_LIBERTY)
 VIEWS_LIBERTY_tt := $(TT_LIBERTY) $(call flavour_liberty,SL,TT)
 VIEWS_LIBERTY_ff := $(FF_LIBERTY) $(SL_FF_LIBERTY)
 
-# macros of each level. At the top the partitions are timed by the views
-# written here, whose output arcs are 12 to 36 ps faster than those of the
-# flow's own (flow/abstract.tcl), which count the port load twice.
+# macros of each level, the partitions by the views written here
 views_macro_liberty = $($(1)_RAM_LIBS) $(if $(filter pifo_top,$(1)),$(VIEWS_OUT)/pifo_partition_$(2).lib)
 
 VIEWS := $(foreach level,$(VIEWS_LEVELS),\
