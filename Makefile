@@ -14,6 +14,7 @@ include checks/four_state.mk
 include checks/scan_shift.mk
 include checks/timing.mk
 include checks/power.mk
+include checks/power_record.mk
 
 .PHONY: help ci ci-function ci-mutants ci-placement ci-early lock gated-share gated-share-final signoff route-recheck
 
@@ -25,6 +26,7 @@ help:
 	@echo "make gds-partition gds-top       flow to GDS"
 	@echo "make views views-check       hand-off views in build/views, and the top's model against flat timing"
 	@echo "make signoff      every level to GDS, the sign-off command and the own checks (hours)"
+	@echo "make ir-maps power-record RUN=name   drop maps and the power and IR record, from make power and make ir"
 
 lock:
 	$(SIGNOFF) lock
