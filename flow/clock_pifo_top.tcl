@@ -147,10 +147,7 @@ proc split_leaves {reach block_reach radius} {
 # branch buffer moves up to the net that feeds its parent buffer, one level at a
 # time while every register below it stays late and the move gains time; a
 # parent left without loads is removed. A register-group gate stays with its
-# registers, and the climb starts at its driver. Port registers are pulled in
-# to 10 ps after the mean rather than 50, because the north port registers of
-# build B stood 43 ps after the mean in this estimate and 97 ps after it in
-# the routed top, against sign-off's 56.
+# registers, and the climb starts at its driver.
 proc register_offsets {clock} {
   set mean [mean_clock_arrival $clock slow]
   set offsets [dict create]
@@ -229,31 +226,17 @@ proc move_input {cell net} {
   connect_pin $net $pin
 }
 
-proc pull_in_late {clock late port_late early} {
+proc pull_in_late {clock late early} {
   set moves 0
   set tried {}
-  set limits [dict create]
-  set ports [dict create]
-  foreach name [port_registers] {
-    dict set ports $name 1
-  }
   for {set round 0} {$round < 40} {incr round} {
     clock_parasitics
     set offsets [register_offsets $clock]
-    if {![dict size $limits]} {
-      foreach name [dict keys $offsets] {
-        set cell [get_full_name [get_cells -of_objects [get_pins $name]]]
-        dict set limits $name [expr {[dict exists $ports $cell] ? $port_late : $late}]
-      }
-    }
     set moved 0
     foreach entry [lsort -real -decreasing -index 1 [lmap {name offset} $offsets {list $name $offset}]] {
       lassign $entry name offset
-      if {$offset <= $port_late} {
+      if {$offset <= $late} {
         break
-      }
-      if {$offset <= [dict get $limits $name]} {
-        continue
       }
       set branch [driver_of $::register_pin($name)]
       if {[is_group_gate $branch]} {
@@ -265,9 +248,8 @@ proc pull_in_late {clock late port_late early} {
           break
         }
         set cone [cone_registers $branch $offsets]
-        set excess [lmap register $cone {expr {[dict get $offsets $register] - [dict get $limits $register]}}]
         set before [lmap register $cone {dict get $offsets $register}]
-        if {![llength $cone] || [tcl::mathfunc::min {*}$excess] <= 0} {
+        if {![llength $cone] || [tcl::mathfunc::min {*}$before] <= $late} {
           set branch $parent
           continue
         }
@@ -417,7 +399,7 @@ set internal [view_latency [lsearch -inline $::env(SLOW_LIBERTY) *pifo_partition
 balance_taps $taps $internal
 clock_parasitics
 split_leaves 25.0 8.0 20.0
-pull_in_late core_clk 50.0 10.0 50.0
+pull_in_late core_clk 50.0 50.0
 push_out_early core_clk 40.0
 clock_parasitics
 set registers [mean_clock_arrival core_clk slow]

@@ -122,8 +122,12 @@ pifo_top_SWAP_FILL := FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # specified uncertainty), and a 150 um data net
 # read 302.3 ps of slew at global route and 442.8 ps routed (limit 320), so
 # hold repair there counts a larger uncertainty at the registers whose worst
-# hold path starts at an input port, and design repair a slew margin (percent)
-pifo_top_GR_REPAIR := GR_SLEW_MARGIN=15 PORT_HOLD_MARGIN=40
+# hold path starts at an input port, and design repair a slew margin (percent).
+# Hold repair there takes 20 ps of margin: paths between the control region and
+# slice 0 missed by 5.3 ps at FF in sign-off after a repair at 12, because the
+# regions' delay chains, balanced at SS, part by 87 ps at FF. The port
+# registers keep their 52 ps in all (32 over the 20, as 40 over 12 before)
+pifo_top_GR_REPAIR := GR_SLEW_MARGIN=15 PORT_HOLD_MARGIN=32 GR_HOLD_MARGIN=20
 
 pifo_top_FAST_MACRO_LIBS := $(pifo_top_RAM_LIBS) $(PARTITION_OUT)/views/pifo_partition_ff.lib
 pifo_top_ROUTING_ADJUSTMENT := M2-M7 0.25
@@ -283,7 +287,7 @@ $(PARTITION_VIEWS) &: $(PARTITION_OUT)/views.hash
 define backend_rules
 $(1)_BACKEND_ENV = $$($(1)_ENV) SDC=$(FLOW_OUT)/$(1)/flow.sdc \
   SLOW_LIBERTY="$(SS_LIBERTY) $($(1)_MACRO_LIBS)" FAST_LIBERTY="$(FF_LIBERTY) $($(1)_FAST_MACRO_LIBS)" \
-  ROUTING_ADJUSTMENT="$($(1)_ROUTING_ADJUSTMENT)" GR_SLEW_MARGIN=0 PORT_HOLD_MARGIN=0 $($(1)_GR_REPAIR)
+  ROUTING_ADJUSTMENT="$($(1)_ROUTING_ADJUSTMENT)" GR_SLEW_MARGIN=0 PORT_HOLD_MARGIN=0 GR_HOLD_MARGIN=$(HOLD_MARGIN) $($(1)_GR_REPAIR)
 # the eco and finish stages also time the flavours that swaps may bring in
 $(1)_LATE_ENV = $$($(1)_BACKEND_ENV) \
   SLOW_LIBERTY="$(SS_LIBERTY) $($(1)_MACRO_LIBS) $($(1)_SWAP_SLOW)" \

@@ -59,7 +59,7 @@ proc input_port_registers {slack} {
 
 proc widen_port_hold {margin} {
   set pins {}
-  dict for {pin clock} [input_port_registers [expr {$margin + $::env(HOLD_MARGIN)}]] {
+  dict for {pin clock} [input_port_registers [expr {$margin + $::env(GR_HOLD_MARGIN)}]] {
     set_clock_uncertainty -hold [expr {[hold_uncertainty $clock] + $margin}] [get_pins $pin]
     lappend pins $pin
   }
@@ -75,7 +75,7 @@ set widened {}
 if {$::env(PORT_HOLD_MARGIN) > 0} {
   set widened [widen_port_hold $::env(PORT_HOLD_MARGIN)]
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(GR_HOLD_MARGIN)
 foreach pin $widened {
   unset_clock_uncertainty -hold [get_pins $pin]
 }
