@@ -1004,7 +1004,12 @@ keep-outs. Clock, reset, busy, test and scan pins lie on the west edge above
 the west macro.
 
 Partitions route signals on M2 to M6 and clocks on M4 to M6. The top routes
-signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only.
+signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only. The
+detailed router keeps V1 cuts 27 nm apart, where the kit's technology LEF
+gives 18 nm, because the design rules ask 23 to 30 nm between the corners of
+two V1 cuts and 27 nm between unaligned cuts on neighbouring M2 tracks
+(V1.S.1 to V1.S.4), and a routed cut 18.4 nm from a cut inside an ICGx8DC
+cell failed V1.S.2.
 
 Power grid and bumps
 ====================
@@ -1153,31 +1158,41 @@ slice, 10 in all, at mid-height of the rows south of the partitions. The
 partitions' root gates hang on the trunk directly. Every region (the
 control region and each slice) gets a tap buffer at the centre of its other
 sinks, fed from the nearest trunk buffer, and the tree builder grows only the
-taps' nets and axi_clk. Each tap is then delayed with BUFx4 stages until its
-registers' mean at SS lies within 15 ps of the latest region or partition,
-and each partition's root gate input until the partition's registers meet
-the top's mean.
+taps' nets and axi_clk. The strip between each partition and the north core
+edge, which holds the dequeue port registers, has a tap of its own, because
+a subtree of the slice's tap reached it around the partition up to 97 ps
+after the mean in the routed top. That tap stands at the centre of its sinks
+and is fed by a buffer beside the trunk, since its long net hung on the trunk
+itself slowed the far end by 48 ps. Each tap is then delayed with BUFx4
+stages until its registers' mean at SS lies within 15 ps of the latest region
+or partition, and each partition's root gate input until the partition's
+registers meet the top's mean.
 
 The earlier steps of the top clock stay after this. A leaf that reaches
 further than 25 um from its driver (8 um for a macro or partition clock pin)
 has its registers grouped by place, within 20 um of the farthest one, and each
 group gets a buffer at its centre, so that long leaves route on the clock
-layers. A branch buffer whose registers all arrive more than 50 ps after the
-mean at SS moves up one level while that gains at least 5 ps. Every register
+layers. A register-group gate further than 25 um from its driver gets such a
+buffer beside it. A branch buffer whose registers all arrive more than 50 ps
+after the mean at SS moves up one level while that gains at least 5 ps, and
+for the registers of a group gate the climb starts at the gate's driver. Every register
 on a port path that arrives more than 40 ps before the mean at SS gets a
 delay buffer of its own, since sign-off holds port registers within 5% of the
 period of the mean at every corner. axi_clk is then delayed at its pin until
 its registers lie 50 ps ahead of the core_clk registers.
 
-The top's global-route repair keeps two margins for what its last legalisation,
-the reroute and detailed routing cost. Registers whose worst hold path starts
-at an input port are repaired against a hold uncertainty 40 ps above the
-specified one, since such paths went from at least +12.0 ps at repair to
--7.7 ps on a final extraction, and with the trunk a scan input repaired 25 ps
-above it reached -12.8 ps in sign-off. Slew is repaired with a 15% margin, since a
-150 um data net read 302.3 ps at global route and 442.8 ps routed (limit
-320 ps). Both margins serve the repair only, and timing is reported against
-the constraints.
+The top's global-route repair keeps margins for what its last legalisation,
+the reroute and detailed routing cost. Hold is repaired with 20 ps of margin
+(12 ps in the partition), because the regions' delay chains, balanced at SS,
+part by up to 87 ps at FF, and a path from slice 0 into the control region
+that was repaired at 12 ps missed by 5.3 ps at FF in sign-off. Registers whose
+worst hold path starts at an input port are repaired against a hold
+uncertainty 32 ps above the specified one on top of that margin, since such
+paths went from at least +12.0 ps at repair to -7.7 ps on a final extraction,
+and with the trunk a scan input repaired 25 ps above it reached -12.8 ps in
+sign-off. Slew is repaired with a 15% margin, since a 150 um data net read
+302.3 ps at global route and 442.8 ps routed (limit 320 ps). The margins
+serve the repair only, and timing is reported against the constraints.
 
 Root gates and long paths
 -------------------------
@@ -1244,6 +1259,15 @@ still covers the virtual-time compare. The minimum input delay of 50 ps lies
 above the derived 35 ps, so hold at those inputs rests on the flat timing
 across the hierarchy. The scan ports allow 0.8 ns of wire across the top,
 0.3 ns more than derived.
+
+The top is timed on the partition's timing views, written one corner per
+session from the routed partition and its extraction. They are written from
+the constraints without set_driving_cell and set_load, because the model
+counts the port driver into every input arc and the port load into every
+output arc, on top of the driver and load that the top gives the pin. With
+the load left in, the clock-to-output arcs read 12 to 36 ps slower than flat
+timing at SS, so hold from the partition's outputs read optimistic at the
+top.
 
 Fanout
 ------
