@@ -1158,22 +1158,19 @@ slice, 10 in all, at mid-height of the rows south of the partitions. The
 partitions' root gates hang on the trunk directly. Every region (the
 control region and each slice) gets a tap buffer at the centre of its other
 sinks, fed from the nearest trunk buffer, and the tree builder grows only the
-taps' nets and axi_clk. The strip between each partition and the north core
-edge, which holds the dequeue port registers, has a tap of its own, because
-a subtree of the slice's tap reached it around the partition up to 97 ps
-after the mean in the routed top. That tap stands at the centre of its sinks
-and is fed by a buffer beside the trunk, since its long net hung on the trunk
-itself slowed the far end by 48 ps. Each tap is then delayed with BUFx4
-stages until its registers' mean at SS lies within 15 ps of the latest region
-or partition, and each partition's root gate input until the partition's
-registers meet the top's mean.
+taps' nets and axi_clk. Each tap is then delayed with BUFx4 stages until its
+registers' mean at SS lies within 15 ps of the latest region or partition,
+and each partition's root gate input until the partition's registers meet
+the top's mean.
 
 The earlier steps of the top clock stay after this. A leaf that reaches
 further than 25 um from its driver (8 um for a macro or partition clock pin)
 has its registers grouped by place, within 20 um of the farthest one, and each
 group gets a buffer at its centre, so that long leaves route on the clock
 layers. A register-group gate further than 25 um from its driver gets such a
-buffer beside it. A branch buffer whose registers all arrive more than 50 ps
+buffer beside it, since the dequeue port registers in the strip north of the
+partitions, whose gates stood up to 113 um from their leaf buffers, arrived
+97 ps after the mean in the routed top. A branch buffer whose registers all arrive more than 50 ps
 after the mean at SS moves up one level while that gains at least 5 ps, and
 for the registers of a group gate the climb starts at the gate's driver. Every register
 on a port path that arrives more than 40 ps before the mean at SS gets a

@@ -57,14 +57,12 @@ proc build_trunk {clock_port} {
   # flow tables mark the slices, partitions the height free of macros
   set memories {}
   set floor [$core yMax]
-  set roof [$core yMax]
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match fakeram* $name]} {
       lappend memories [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
     } elseif {[[$inst getMaster] isBlock]} {
       set floor [expr {min($floor, [[$inst getBBox] yMin])}]
-      set roof [expr {min($roof, [[$inst getBBox] yMax])}]
     }
   }
   set memories [lsort -integer -index 0 $memories]
@@ -116,37 +114,26 @@ proc build_trunk {clock_port} {
         lappend members [list $iterm $x $y]
       }
     }
-    # the strip north of the partitions gets a tap of its own, since a
-    # subtree of the slice's tap reached it around the partition up to 97 ps
-    # after the mean in the routed top (build B). A buffer at the trunk feeds
-    # it, because its long net on the trunk slowed the far end by 48 ps.
-    set north [lmap member $members {expr {[lindex $member 2] >= $roof ? $member : [continue]}}]
-    set south [lmap member $members {expr {[lindex $member 2] < $roof ? $member : [continue]}}]
-    foreach group [list $south $north] suffix {{} _north} {
-      if {![llength $group]} {
-        continue
-      }
-      set sum_x 0
-      set sum_y 0
-      foreach member $group {
-        incr sum_x [lindex $member 1]
-        incr sum_y [lindex $member 2]
-      }
-      set tap_x [expr {$sum_x / [llength $group]}]
-      set tap_y [expr {$sum_y / [llength $group]}]
-      set feed [nearest_stop $trunk $tap_x]
-      if {$suffix ne {}} {
-        set feed [[[new_buffer $master ${clock_port}_feed_$region $feed $tap_x $trunk_y] findITerm Y] getNet]
-      }
-      set tap [new_buffer $master ${clock_port}_tap_$region$suffix $feed $tap_x $tap_y]
-      set net [[$tap findITerm Y] getNet]
-      foreach member $group {
-        set iterm [lindex $member 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      lappend taps [list [$tap getName] [$net getName] [llength $group]]
+    if {![llength $members]} {
+      continue
     }
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set tap_x [expr {$sum_x / [llength $members]}]
+    set tap_y [expr {$sum_y / [llength $members]}]
+    set feed [nearest_stop $trunk $tap_x]
+    set tap [new_buffer $master ${clock_port}_tap_$region $feed $tap_x $tap_y]
+    set net [[$tap findITerm Y] getNet]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend taps [list [$tap getName] [$net getName] [llength $members]]
   }
   # trunk buffers past the last tap or root gate
   while {![llength [lmap iterm [[lindex $trunk end 1] getITerms] {
