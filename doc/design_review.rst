@@ -3,13 +3,12 @@ Ovenbird-PIFO Design Review
 ===========================
 
 The architecture plan was reviewed before design work, from the requirements
-and the plan alone. Each finding below was shown with a concrete failing
-case. The fix column gives the fix as built, which the Specification
-describes. The plan was reviewed a second time after those fixes, and the
-cases of that review are listed with their status. The partition was later
-changed to drop pending writes and merges, and that change gets the same
-review. The last column names the testbench run (test=NAME) or the
-implementation run that covers each finding.
+and the plan alone, and every finding below was shown with a concrete failing
+case. The plan was reviewed again after the fixes. The partition was later
+changed to drop pending writes and merges, and the change was reviewed in the
+same way. The Fix column gives the fix as built, which the Specification
+describes, and the Covered by column names the testbench run (test=NAME) or
+the implementation run that covers the finding.
 
 Plan review
 ===========
@@ -29,15 +28,14 @@ Plan review
        contents, and its write destroys nine descriptors. A refill or merge
        that reads the row being inserted fails the same way.
      - serious
-     - No read ever needs a bypass, because every split costs one write in
-       the insert's own write cycle (phase 0 of the next slot), and a head
-       or next split writes its spilled half in phase 2, a cycle that then
-       carries no prefetch. Each write
-       is done before the next slot's read. A prefetch of the row that the
-       same slot's insert rewrites takes the insert's new row and cancels
-       that write.
-     - queue_full (rows split and inserted next to the split, up to 320
-       entries, order checked against the model), workload (exact order at
+     - Every split costs one write. A row split writes in the insert's
+       write cycle (phase 0 of the next slot), and a head or next split
+       writes its spilled half in phase 2, which then carries no prefetch.
+       Every write is done before the next slot's read, so no read needs a
+       bypass. A prefetch of the row that the same slot's insert rewrites
+       takes the insert's new row and cancels that write.
+     - queue_full (rows split and inserted next to the split, filled to
+       capacity, order checked against the model), workload (exact order at
        full rate), partition unit testbench (insert into the new row in the
        slot after a split, prefetch of the row being rewritten, spill while
        next loads)
@@ -47,10 +45,10 @@ Plan review
        as past, and an idle flow's old tag reads as future once vt has moved
        2^15.
      - serious
-     - Serial compares throughout, 16.10 finish tags clamped to vt + 0x7FFF,
-       a virtual time that never moves backward, and a tag sweep of one
-       visit per two dequeue slots (vt moves at most 28,672 between visits).
-       Queued ranks lie within 2,254 units of vt, so the clamp never acts.
+     - Serial compares throughout, clamped 16.10 finish tags, a virtual
+       time that never moves backward, and a tag sweep of one visit per two
+       dequeue slots. The bounds are derived in the Specification, sections
+       Range of ranks and Tag sweep.
      - rank_wrap (two wraps, backlogged costly flow, flows that return after
        vt has moved 2^15), small_packets
    * - R3
@@ -60,10 +58,9 @@ Plan review
      - serious
      - Head and next sublists both in flops. Next moves into the head in the
        cycle in which the head empties, and position 2 is read into next in
-       phase 2 of that slot. The head holds at least 8 entries after a
-       refill, so the prefetch is needed at most once in 8 slots and never
-       waits.
-     - workload (cycles_per_packet 3, dequeue_latency 3, latency checked on
+       phase 2 of that slot. The prefetch never waits (Specification,
+       section Refill).
+     - workload (cycles_per_packet and dequeue_latency, latency checked on
        every pointer)
    * - R4
      - The flow table has no write mask, so the ALU writes back a word read a
@@ -81,7 +78,7 @@ Plan review
      - No background scrub. The tag sweep runs only in slots with a dequeue
        and writes only stale or corrected words, and any packet or AXI write
        of the flow cancels its write. Corrected words go back with the
-       packet's own write.
+       packet's write.
      - idle, one_port (activity for the power scripts, which count the
        enable cycles of each macro and require zero for an idle port)
    * - R6
@@ -89,10 +86,10 @@ Plan review
        synchronous reset did not act. A port disable with a dequeue in
        flight closed the gate before the pointer left.
      - serious
-     - The root gate is open while the partition reset is active, the
-       partition is busy, a packet is in the rank ALU or at ins_valid, or a
-       dequeue is accepted, in flight or being returned. A port disable
-       lowers only the ready outputs. Group gate enables include the reset.
+     - The root gate stays open during the partition reset and while the
+       slice has work for the partition (Specification, section Power). A
+       port disable lowers only the ready outputs, and group gate enables
+       include the reset.
      - four-state reset simulation, core_reset, port_enable (disable with
        dequeues in flight)
    * - R7
@@ -100,7 +97,7 @@ Plan review
        the old response. After a core reset that clears the ring, the slave
        waits forever.
      - serious
-     - Requests carry a 4-bit sequence tag and stale responses are dropped.
+     - Requests carry a sequence tag, and stale responses are dropped.
        An access in flight across a core reset is answered with SLVERR.
        After an AXI reset the slave waits for the outstanding response.
      - core_reset, axi_reset (access in flight, access in the first cycle
@@ -110,14 +107,15 @@ Plan review
        drop 1.5 to 2.3% against a share of 1.6%, while a partition drops
        about 0.2% against 0.8%.
      - serious
-     - The top takes 2.0% and a partition 0.4% of the 2.4% at full load,
-       measured at SS, with straps checked by a drop run at placement.
-     - make ir on the routed layouts: top 1.59%, partition 0.24% at 1.25 x
-       full load, after the top's M8 and M9 became meshes
+     - The budget is shifted from the partitions to the top, and the top's
+       M8 and M9 are meshes sized from a drop run (Specification, section Power grid
+       and bumps).
+     - make ir on the routed layouts (results in the Specification, section
+       Power grid and bumps)
    * - R9
-     - The fakeram Liberty charges 1.345 pJ per clock edge on top of the
-       macro power figure, so a 64x256 at 75% duty reads 3.4 mW instead of
-       1.5 mW.
+     - The fakeram Liberty charges internal power on every clock edge on top
+       of the macro power figure, so a 64x256 at 75% duty reads 3.4 mW
+       instead of 1.5 mW.
      - serious
      - Power runs read a copy of the fakeram view without internal power,
        and macro power is the estimate times the measured duty.
@@ -130,8 +128,9 @@ Plan review
      - serious
      - The integration notes set a lag window of 0 to 100 ps, modelled as
        source latency on axi_clk in every mode.
-     - hold at FF in every mode (not yet run), every run with a 40 ps lag
-       and registers with a lag of 5 to 100 ps
+     - hold at FF in every mode (not yet run), every testbench run, and
+       registers with the lag varied per access (Specification, section
+       Verification)
    * - R11
      - A one-cycle core response launched between AXI edges is gone before
        axi_clk samples it.
@@ -143,14 +142,14 @@ Plan review
      - 110 x 85 um is 54% only over the area left after macros and
        keep-outs. Counting macros, as sign-off does, it is 66%.
      - minor
-     - Utilization is cell and macro area over the core. The partition is
-       136.08 x 92.88 um, held between 50% and 60% at placement.
+     - Utilization is cell and macro area over the core, and the partition
+       outline is derived from it (Specification, section Partition area).
      - floorplan check at placement
    * - R13
      - At one flow-table access per slot the reset sweep takes 6,144
        cycles, not 2,048.
      - minor
-     - The reset sweep uses every cycle and takes 2,048 cycles.
+     - The reset sweep uses every cycle.
      - core_reset (ready timing, access in the first cycle after the sweep)
 
 Second review
@@ -219,12 +218,12 @@ Second review
 Review of the changed partition
 ===============================
 
-The partition as built has no pending-row queue and no merges, splits with
-one write, and has 40 sublists. It was reviewed from the requirements, the
-plan and a description of the change, without the RTL. The reviewer's cases
-were then run as directed scenarios of the partition unit testbench (make
-unit) on the RTL as it stood. Each held, and each scenario was seen to fail
-on a deliberately broken copy of the RTL.
+The partition as built has no pending-row queue and no merges, and splits
+with one write. It was reviewed from the requirements, the plan and a
+description of the change, without the RTL. Its cases were then run as
+directed scenarios of the partition unit testbench (make unit) on the RTL as
+it stood. Each held, and each scenario was seen to fail on a deliberately
+broken copy of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +263,8 @@ on a deliberately broken copy of the RTL.
        entries, so a port holds 320 descriptors, not the 16 per sublist that
        the requirements state, and no merge can pack them closer.
      - serious (requirement)
-     - Capacity is specified as 8 per sublist (320), which any split-based
-       list can guarantee against adversarial ranks. Listed under open
+     - Capacity is specified as 8 per sublist, which any split-based list
+       can guarantee against adversarial ranks, and is listed under Open
        deviations.
      - unit: ascending_full; queue_full
      - open deviation
@@ -309,15 +308,14 @@ Open deviations
      - Built design and reason
      - Status
    * - Requirements, section Function: "sparse neighbors merge"
-     - No merges are built. Every position but the head holds at least 8
-       entries, so 8 x SUBLISTS descriptors (320) always fit without them.
-       A merge would only free positions beyond the guaranteed capacity,
-       which in_ready never uses.
+     - No merges are built. The guaranteed capacity holds without them, and
+       a merge would only free positions that in_ready never lets the port
+       use (Specification, sections Capacity and Merges).
      - open
    * - Requirements, section Function: "Capacity is 16 descriptors per
        sublist"
-     - A port holds 8 descriptors per sublist (320 with 40 sublists).
-       Sixteen is the size of a sublist row. A split leaves 8 and 9 entries,
-       so adversarial ranks (ascending ones among them) leave most sublists
-       at 8, and only 8 per sublist can be guaranteed.
+     - A port is guaranteed 8 descriptors per sublist, and 16 is the size
+       of a sublist row. A split leaves 8 and 9 entries, so adversarial
+       ranks (ascending ones among them) leave most sublists at 8
+       (Specification, section Capacity).
      - open

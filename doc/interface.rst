@@ -4,12 +4,12 @@ Ovenbird-PIFO Interface
 
 Ovenbird-PIFO (module pifo_top) has four independent scheduler ports. Port p
 takes descriptors at the south edge and answers dequeue requests at the north
-edge, both on core_clk. Each port has its own flow table of 2,048 flows, its
-own queue of up to 320 descriptors and its own virtual time, so flow 5 of
-port 0 and flow 5 of port 1 are different flows. An AXI4-Lite slave on
-axi_clk at the west edge reaches the global registers, the port registers and
-the flow tables. The rank arithmetic that orders the descriptors is given in
-the Specification, section Rank arithmetic.
+edge, both on core_clk. Every port has a flow table of 2,048 flows, a queue
+and a virtual time that no other port shares, so flow 5 of port 0 and flow 5
+of port 1 are different flows. An AXI4-Lite slave on axi_clk at the west edge
+reaches the global registers, the port registers and the flow tables. The
+rank arithmetic that orders the descriptors is given in the Specification,
+section Rank arithmetic.
 
 Ports
 =====
@@ -32,12 +32,12 @@ Clocks and resets (west edge)
    * - core_clk
      - in
      - 1
-     - core clock, 1.1199 ns (892.9 MHz)
+     - core clock
    * - axi_clk
      - in
      - 1
-     - core_clk divided by 2, rising edges aligned with core_clk, arriving 0
-       to 100 ps after it at the pins
+     - core_clk divided by 2 outside the block, rising edges aligned with
+       core_clk
    * - core_rst_n
      - in
      - 1
@@ -46,6 +46,9 @@ Clocks and resets (west edge)
      - in
      - 1
      - synchronous active-low reset of the axi_clk domain
+
+The clock periods and the lag of axi_clk behind core_clk at the pins are
+given in the Specification, section Clocks, resets and modes.
 
 Intake (south edge, core_clk)
 -----------------------------
@@ -65,8 +68,7 @@ Intake (south edge, core_clk)
    * - in_ready
      - out
      - 4
-     - descriptor taken in this cycle if in_valid is high, high only in
-       phase 0 of the port
+     - descriptor taken in a cycle in which in_valid is also high
    * - in_desc
      - in
      - 192
@@ -110,8 +112,7 @@ Dequeue (north edge, core_clk)
    * - deq_req_ready
      - out
      - 4
-     - request taken in this cycle if deq_req_valid is high, high only in
-       phase 0 of the port
+     - request taken in a cycle in which deq_req_valid is also high
    * - deq_ptr_valid
      - out
      - 4
@@ -200,8 +201,8 @@ Test (west edge)
    * - scan_in
      - in
      - 76
-     - chain inputs: [16p+15:16p] partition p, [73:64] top core_clk
-       chains, [75:74] top axi_clk chains
+     - chain inputs, [16p+15:16p] for partition p, [73:64] for the top's
+       core_clk chains and [75:74] for its axi_clk chains
    * - scan_out
      - out
      - 76
@@ -243,7 +244,7 @@ by a BUFx2_ASAP7_75t_R and to drive 10 fF.
      - core_clk (axi_clk for scan bits 75:74)
      - 560 ps
      - 560 ps
-   * - all ports in shift mode (10 ns clocks)
+   * - all ports in shift mode
      -
      -
      - 5 ns
@@ -255,13 +256,12 @@ Transfers
 Slots
 -----
 
-Each port works in slots of three core_clk cycles, numbered phase 0, 1 and 2.
-Transfers on in_* and deq_req_* happen only in phase 0, because in_ready and
-deq_req_ready can be high only there. A source that holds its valid high
-therefore sees one transfer every three cycles at most. The phases of
-different ports are not related, and a testbench must not assume that they
-are. A transfer is accepted in cycle t when valid and ready are both high in
-cycle t.
+A transfer is accepted in cycle t when valid and ready are both high in
+cycle t. Each port works in slots of three core_clk cycles, numbered phase 0,
+1 and 2. in_ready and deq_req_ready can be high only in phase 0, so a source
+that holds its valid high sees at most one transfer every three cycles. The
+phases of different ports are not related, and a testbench must not assume
+that they are.
 
 Intake
 ------
@@ -270,13 +270,11 @@ in_ready[p] is high in a phase-0 cycle when all of the following hold:
 
 - the core is out of reset and the port's reset sweep has ended,
 - the port is enabled (CTRL.enable is 1),
-- the port's occupancy is below the capacity of 320 (CONFIG[31:16]),
-  counting the transfers of earlier cycles (occupancy is descriptors
-  accepted minus dequeue requests accepted),
+- the port's occupancy after the transfers of earlier cycles (descriptors
+  accepted minus dequeue requests accepted) is below its capacity of 320
+  descriptors (CONFIG[31:16], derived in the Specification, section
+  Capacity),
 - no AXI flow-table operation of the port takes this slot.
-
-An AXI flow-table operation takes one slot of its own, in which in_ready is
-low, so each such access may lower in_ready for one slot.
 
 Dequeue
 -------
@@ -289,10 +287,10 @@ visible descriptor has not been claimed by an earlier accepted request.
 
 For a request accepted in cycle t', deq_ptr_valid[p] is high in cycle t' + 3
 for one cycle, with deq_ptr[p] holding the pointer. The request takes the
-visible descriptor with the smallest rank among those not yet claimed. Ranks
-compare as 16-bit serial numbers (a comes before b when (a - b) mod 2^16 is
-0x8000 or more). Descriptors of equal rank leave in the order in which they
-were accepted.
+visible descriptor with the smallest rank among those not yet claimed, with
+ranks compared as 16-bit serial numbers (Specification, section Rank
+arithmetic). Descriptors of equal rank leave in the order in which they were
+accepted.
 
 Virtual time
 ------------
@@ -300,8 +298,8 @@ Virtual time
 The start tag, and so the rank, of a descriptor accepted in cycle t uses the
 virtual time that results from all dequeue requests of the port accepted in
 a cycle up to t + 3, and from none accepted later. The virtual time is the
-rank of the last dequeue that moved it forward and never moves backward (see
-the Specification, section Rank arithmetic). It reads as VTIME.
+rank of the last dequeue that moved it forward (Specification, section Rank
+arithmetic), and VTIME reads it.
 
 Registers
 =========
@@ -361,8 +359,8 @@ Global registers
      - CONFIG
      - RO
      - 0x0140_0428
-     - [7:0] sublists per partition (40), [15:8] ports (4), [31:16]
-       capacity per port (320)
+     - [7:0] sublists per partition, [15:8] ports, [31:16] capacity per
+       port
    * - 0x0008
      - STATUS
      - RO
@@ -375,16 +373,16 @@ Global registers
      - 0x0000_0000
      - [31:0] read and write, no function
 
-CONFIG follows the sizing parameter. With S sublists it reads S, 4 and 8 x S.
-As the slave takes no access before the core is ready, STATUS reads with bit
-0 set. Both STATUS fields reach the global registers 2 to 6 core_clk cycles
-after they change in the slices.
+CONFIG follows the sizing parameter. With S sublists it reads S, 4 and 8 x S,
+and its reset value above is that of the built design. Because the slave
+takes no access before the core is ready, STATUS always reads with bit 0 set.
+Both STATUS fields reach the global registers 2 to 6 core_clk cycles after
+they change in the slices.
 
 Port registers
 --------------
 
-Port p has a block of 0x40 bytes at 0x0100 + 0x40 x p. Offsets from 0x24 to
-0x3C are unused (DECERR).
+Port p has a block of 0x40 bytes at 0x0100 + 0x40 x p.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +413,7 @@ Port p has a block of 0x40 bytes at 0x0100 + 0x40 x p. Offsets from 0x24 to
      - OCCUPANCY
      - RO
      - 0
-     - [9:0] INSERTED minus DEQUEUED (0 to 320)
+     - [9:0] INSERTED minus DEQUEUED, at most the capacity
    * - 0x10
      - VTIME
      - RO
@@ -464,11 +462,11 @@ windows fill 0x8000 to 0xFFFF.
      - cost code c
      - read and write
 
-After the reset sweep each word reads 0 (F = 0, c = 0). A write changes only
-the cost code and keeps the finish tag that the flow has at that point, from
-the flow table or from a packet of the same flow still in the pipeline. Each
-flow-table access is an operation in the port's rank-ALU pipeline and takes a
-slot of its own. A write always writes the word back. A read writes it back
+After the reset sweep every word reads 0 (F = 0, c = 0). A write changes
+only the cost code and keeps the finish tag that the flow has at that point,
+from the flow table or from a packet of the same flow still in the pipeline.
+Every flow-table access passes through the port's rank-ALU pipeline as a
+packet does. A write always writes the word back, and a read writes it back
 only after a single or double error.
 
 A finish tag that has fallen behind the virtual time does not read back
@@ -478,9 +476,7 @@ through the window lies within 28,700 rank units of VTIME, compared as
 serial numbers.
 
 Single and double errors in a flow-table word have the outcomes listed in
-the Specification, section SEC-DED outcomes. For a read the AXI response is
-OKAY with the corrected data after a single error, and SLVERR with the raw
-data bits after a double error.
+the Specification, section SEC-DED outcomes, with the AXI responses.
 
 Error injection
 ---------------
@@ -509,8 +505,7 @@ Resets
 
 core_rst_n must be held low for at least 8 core_clk cycles and axi_rst_n for
 at least 4 axi_clk cycles. Each reset reaches the logic through a short
-register pipeline, so the block reacts some cycles after the pin changes. The
-depth of those pipelines is given below.
+register pipeline, so the block reacts some cycles after the pin changes.
 
 .. list-table::
    :header-rows: 1
@@ -541,17 +536,16 @@ Core reset
 A core reset alone empties all queues and clears all registers on core_clk
 (CTRL, the counters, VTIME, ECC_FLOW, ECC_INJECT and SCRATCH). Descriptors
 accepted before it are lost. A dequeue request accepted before the reset
-reaches its slice either returns its pointer 3 cycles later as usual, or
-returns nothing if the reset reaches the slice first. No pointer appears
+reaches its slice either returns its pointer as usual, or returns nothing if
+the reset reaches the slice first. No pointer appears
 after the reset for a descriptor accepted before it.
 
 When core_rst_n rises, each slice runs its reset sweep of 2,048 cycles. The
-port stays disabled until software sets CTRL.enable, and the slave takes no
-new access until all sweeps have ended (STATUS core ready). axi_awready,
-axi_wready and axi_arready therefore stay low for at least D_p + 2,048
+slave takes no new access until all sweeps have ended (STATUS core ready), so
+axi_awready, axi_wready and axi_arready stay low for at least D_p + 2,048
 core_clk cycles after the first cycle with core_rst_n high, for every p.
 in_ready and deq_req_ready stay low until the port's sweep has ended and
-CTRL.enable has been set.
+software has set CTRL.enable.
 
 An AXI access that the slave has taken (for a write, address and data both)
 and not yet answered when the core reset reaches the AXI side is answered
@@ -615,7 +609,7 @@ Requests that meet
      - in_ready and deq_req_ready of the port are low in every phase-0 cycle
        after the write's B handshake, and may fall earlier, once the write's
        address and data have both been taken. Queued descriptors stay, a
-       request already accepted returns its pointer 3 cycles later, and VTIME
+       request already accepted returns its pointer as usual, and VTIME
        keeps its value. An enable later resumes the port with its queue
        intact.
    * - a port enable (CTRL.enable 1)
@@ -623,10 +617,10 @@ Requests that meet
        both been taken, and takes them after the B handshake when the other
        conditions hold.
    * - an AXI access in flight across a core reset
-     - SLVERR with read data 0 (section Resets).
+     - SLVERR with read data 0 (section Core reset).
    * - an AXI access in flight across an AXI reset
      - Its response is discarded, and a sent write takes effect (section
-       Resets).
+       AXI reset).
    * - an access in the first cycle after a reset ends
      - Not taken until the slave's ready rises, after core ready for a core
        reset, or after the outstanding response for an AXI reset.

@@ -15,12 +15,11 @@ descriptor with the smallest rank. The dequeued rank becomes the port's
 virtual time. An AXI4-Lite slave at the west edge reaches the flow weights,
 port enables and counters.
 
-The block is built in the ASAP7 PDK with a core clock of 892.9 MHz (1.1199
-ns). Each port accepts one descriptor and one dequeue request every three
-cycles, which is 297.6 million packets a second, the rate of minimum-size
-packets on 200GbE. A port holds 320 descriptors. The behaviour at the ports
-and registers is specified in the Interface manual, and the block's needs at
-chip level in the Integration Notes.
+The block is built in the ASAP7 PDK. Each port accepts one descriptor and
+one dequeue request every three core_clk cycles (297.6 million packets a
+second), which is the rate of minimum-size packets on 200GbE. The behaviour
+at the ports and registers is specified in the Interface manual, and the
+block's needs at chip level in the Integration Notes.
 
 Each port is one slice of the logic and of the floorplan. A slice contains the
 intake, the rank ALU, the flow table and the port registers at the top level,
@@ -118,26 +117,28 @@ The number of sublists per partition (SUBLISTS in pifo_pkg) was planned at
 partition. The first synthesis, with ABC at 1,120 ps, gave 33,510 cells at 64
 sublists (about 3,400 of them buffers added by ABC) and 27,809 at 40.
 SUBLISTS is therefore 40, the lowest value allowed. The guaranteed capacity of
-a port is 8 x SUBLISTS descriptors, and the CONFIG register reports both
-figures. The macros stay as listed for any value, and the throughput does not
-depend on it.
+a port is 8 x SUBLISTS descriptors (section Capacity), and the CONFIG
+register reports both figures. The macros stay as listed for any value, and
+the throughput does not depend on it.
 
-The estimate of 23,000 cells lies below what any allowed SUBLISTS gives.
-Between 64 and 40 sublists synthesis saved about 240 cells a sublist, so
-23,000 cells would take about 24 sublists. Much of the partition does not
-scale with SUBLISTS: the head, the next sublist and the read register hold
-1,536 flops and their selects, and the sublist store's wrappers and the
-insert and refill datapaths are as wide for 40 sublists as for 64.
+The partition estimate lies below what any allowed SUBLISTS gives. Between 64
+and 40 sublists synthesis saved about 240 cells a sublist, so a partition of
+the estimated size would have about 24 sublists. Much of the partition does
+not scale with SUBLISTS. The head, the next sublist and the sublist store's
+read register hold 512 flops each, with their selects, and the sublist store's
+wrappers and the insert and refill datapaths are as wide for 40 sublists as
+for 64. The rest of the partition's flops hold the minima array, the free-row
+flags and control.
 
-The top's synthesized logic meets its estimate. The block as placed does not
-meet the sum of the estimates, because of the partitions' size above and of
-the cells that placement and clock building add. The table counts them by
-name in the final netlists of build B in runs/clock_structure.rst. The top's
-own logic, 15,829 cells, lies 7% under its estimate. Its hold buffers, 3,211,
-are the largest difference after the partitions': about 600 of them serve
-port paths repaired with a margin for routing, and most of the rest serve
-paths that cross the 116 to 172 ps of register skew that the top's tree
-still has at SS.
+The top's synthesized logic lies 7% under its estimate. The block as placed
+does not meet the sum of the estimates, because of the partitions' size and
+of the cells that placement and clock building add. The table below counts
+the cells by kind in the final netlists of build B in
+runs/clock_structure.rst. The top's
+hold buffers are the largest difference after the partitions. About 600 of
+them serve port paths repaired with a margin for routing, and most of the
+rest serve paths that cross the 116 to 172 ps of register skew that the
+top's tree still has at SS.
 
 .. list-table:: Cells of each level (taps and fill aside)
    :header-rows: 1
@@ -174,47 +175,28 @@ still has at SS.
 
 .. list-table:: Synthesis
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 50 50
 
    * - Item
-     - Planned
-     - Built
-   * - SUBLISTS
-     - 64
-     - 40
-   * - capacity per port (descriptors)
-     - 512
-     - 320
+     - Result
    * - partition cells after synthesis
-     - 23,000
      - 26,926
-   * - partition flops
-     -
-     - 3,212
-   * - slice flops (each of four)
-     -
-     - 684
-   * - control flops
-     -
-     - 161 on axi_clk, about 550 on core_clk
    * - top cells after synthesis (partitions excluded)
-     - 17,000
-     - 16,668 (3,428 flops)
+     - 16,668
+   * - control flops
+     - 161 on axi_clk, about 550 on core_clk
 
-Of the partition's flops, 1,536 hold the head, the next sublist and the
-sublist store's read register (512 each). The rest hold the minima array,
-the free-row flags and control. The top holds about 3,200 core_clk flops
-outside the partitions.
+The flops of each level are counted in section Power, table Clock gating.
 
 Slot schedule
 =============
 
 Each slice runs a free-running slot phase counter that counts 0, 1, 2 and is
-reset by the slice's core reset. A slot is three cycles, and each unit uses
-fixed phases of it. Descriptors and dequeue requests are taken only in phase
-0. The slices receive the core reset through pipelines of their own, so the
-phases of two ports can differ. in_ready and deq_req_ready are registered in
-phase 2, from CTRL.enable as it is in that cycle.
+reset by the slice's core reset. Every unit uses fixed phases of the
+three-cycle slot. The slices receive the core reset through separate
+pipelines, so the phases of two ports can differ. in_ready and deq_req_ready
+are registered in phase 2 from CTRL.enable as it is in that cycle, which
+confines transfers to phase 0.
 
 Rank ALU and flow table
 -----------------------
@@ -222,8 +204,9 @@ Rank ALU and flow table
 An operation is a packet descriptor or an AXI access to a flow-table word. It
 is accepted in phase 0 of one slot, reads the flow table in phase 0 of the
 next slot and writes it in phase 2 of the slot after. Phase 1 of each slot
-is left to the tag sweep. A packet and an AXI write always write the word
-back. An AXI read writes it back only after a single or double error.
+is left to the tag sweep. A packet always writes the word back, and AXI
+accesses write it back as the Interface manual, section Flow windows,
+states.
 
 .. list-table:: Pipeline of an operation accepted in cycle t
    :header-rows: 1
@@ -329,14 +312,14 @@ and each phase has one fixed use.
        and next sublists take the pop, the insert and a refill together at
        the end of the cycle, minima array update, busy registered
      - prefetch read of position 2 when the head emptied in this slot, or
-       the spill write of a head or next split (a slot with such a split
-       never empties the head, so the two never meet)
+       the spill write of a head or next split (section Split)
 
-The compare results are registered in the cycle that their data arrives, so
-the merge that follows only selects. The minima array changes once a slot, at the end of phase 2, so the compare
-in phase 0 and the select in phase 1 see the same list, and an extract and a
-split in one slot see one consistent list. Every write is done before the
-next slot's read, so no read needs data from a pending write.
+The compare results are registered in the cycle in which their data
+arrives, and the merge that follows only selects. The minima array changes
+once a slot, at the end of phase 2. The compare in phase 0 and the select in
+phase 1 therefore see the same list, and an extract and a split in one slot
+see one consistent list. Every write is done before the next slot's read,
+so no read needs data from a pending write.
 
 Memories
 ========
@@ -382,8 +365,9 @@ Rank arithmetic
 
 Ranks are computed per port by start-time fair queuing. A flow-table word
 holds the flow's finish tag and its cost code. Ranks and tags are compared as
-16-bit serial numbers: a comes before b when (a - b) mod 2^16 is 0x8000 or
-more. "Below" and "above" in this section are meant in that order.
+16-bit serial numbers, in which a comes before b when (a - b) mod 2^16 is
+0x8000 or more. "Below" and "above" in this section are meant in that
+order.
 
 .. list-table:: Flow-table word (data bits)
    :header-rows: 1
@@ -400,10 +384,11 @@ more. "Below" and "above" in this section are meant in that order.
      - c
      - cost code, the inverse of the flow's weight
 
-The 32 data bits are protected by a (39,32) Hsiao SEC-DED code. Codeword bits
-0 to 31 are the data bits and bits 32 to 38 the check bits. Each data bit
-has a check column of weight 3 and each check bit one of weight 1, and a
-non-zero syndrome that matches no column is a double error. The all-zero
+The 32 data bits are protected by a (39,32) Hsiao SEC-DED code, with the
+codeword laid out as the Interface manual, section Error injection, gives
+it. Each data bit has a check column of weight 3 and each check bit one of
+weight 1, and a non-zero syndrome that matches no column is a double
+error. The all-zero
 codeword is valid, so the reset sweep writes zeros.
 
 The virtual time vt of a port is 16 bits wide and resets to 0. On the dequeue
@@ -471,17 +456,18 @@ the sweep's read and its write cancels the sweep's write. The sweep changes
 no rank, because a stale F and {vt, 10'b0} give the same start tag.
 
 The bound follows from the figures above. A round of 2,048 visits takes 4,096
-dequeues. At most 7 rank units per dequeue, vt moves by at most 4,096 x 7 =
-28,672 between two visits of one flow. This is below 32,768, and the margin
-of 4,096 units covers the gap between a visit's read and its write.
+dequeues. Because vt moves by at most 7 rank units per dequeue, it moves by at
+most 4,096 x 7 = 28,672 between two visits of one flow. This is below 32,768,
+and the margin of 4,096 units covers the gap between a visit's read and its
+write.
 
 Reset sweep
 -----------
 
 After a core reset each slice writes all 2,048 words of its flow table
-with the all-zero codeword (F = 0, c = 0). The reset sweep uses every cycle
-and takes 2,048 cycles. Until it ends the port takes no descriptor and no
-dequeue request, and the AXI slave takes no access.
+with the all-zero codeword (F = 0, c = 0), one word every cycle. The ports
+and the AXI slave wait for the sweep to end (Interface manual, section Core
+reset).
 
 SEC-DED outcomes
 ----------------
@@ -569,9 +555,8 @@ entry is compared with every entry of the head and next in phase 1, and an
 insert into either is placed in flops at the end of phase 2. For any other
 position the row is read in phase 1, the entry is compared with the row as
 it leaves the macro in phase 2, and the entry is placed and the row written
-back in phase 0 of the next slot. Each compare result is registered, so the
-placement itself only selects. A row at offset 8 is written back at offset
-0.
+back in phase 0 of the next slot. A row at offset 8 is written back at
+offset 0.
 
 Split
 -----
@@ -607,9 +592,9 @@ split costs one SRAM write.
        phase 2, as position 2
 
 Flop splits write in phase 2. A slot with a flop split never empties the
-head, so that phase 2 has no prefetch. When next splits in the slot in which the head empties, the lower part
-moves into the head, the upper part stays in next, and nothing is written or
-prefetched.
+head, and its phase 2 therefore carries no prefetch. When next splits in the
+slot in which the head empties, the lower part moves into the head, the
+upper part stays in next, and nothing is written or prefetched.
 
 Refill
 ------
@@ -621,9 +606,9 @@ free-row list. The row leaves the macro in phase 0 of the next slot and is
 loaded into next straight from the macro outputs at the end of that cycle,
 before the next insert compares with next in phase 1.
 
-When the slot's own insert rewrites the row of position 2, the prefetch does
-not read it. Next takes the insert's new row in phase 0 of the next slot, and
-the insert's write is cancelled. When that insert split the row with its
+When the insert of the same slot rewrites the row of position 2, the prefetch
+does not read it. Next takes the insert's new row in phase 0 of the next slot,
+and the insert's write is cancelled. When that insert split the row with its
 upper part in a free row, next takes the lower part and the upper part is
 still written.
 
@@ -637,25 +622,25 @@ Capacity
 --------
 
 The guaranteed capacity is 8 x SUBLISTS = 320 descriptors. The derivation
-rests on one invariant: each position other than the head holds at least 8
-entries. A position is created only by a split (8 and 9 entries), gains
-entries by inserts, and loses entries only as the head. Next and position 2
-move down unchanged.
+rests on one invariant, that each position other than the head holds at
+least 8 entries. A position is created only by a split (8 and 9 entries),
+gains entries by inserts, and loses entries only as the head. Next and
+position 2 move down unchanged.
 
 Take N descriptors in P positions before an insert that splits. The port
 accepts a descriptor only while its occupancy is below 320, so N is at most
-319. If the full sublist
-is not the head, the other P - 2 positions hold at least 8 each and the head
-at least 1, so 17 + 8 (P - 2) <= 319 and P is at most 39. If the full sublist
-is the head, 16 + 8 (P - 1) <= 319 and P is at most 38. A split adds one
+319. If the full sublist is not the head, the other P - 2 positions hold at
+least 8 each and the head at least 1, so 17 + 8 (P - 2) <= 319 and P is at
+most 39. If the full sublist is the head, 16 + 8 (P - 1) <= 319 and P is at
+most 38. A split adds one
 position, so at most 40 positions are needed, and the same sums give at most
 SUBLISTS positions for any SUBLISTS.
 
 Positions 2 and up use one row each, at most SUBLISTS - 2 = 38 of the 64
 rows, and a row is released in the cycle in which its position leaves the
 sublist store. A split therefore always finds a free row and a free position,
-and in_ready never falls for want of either. It falls when the port's
-occupancy reaches 320.
+and in_ready never falls for want of either. It falls only when the port's
+occupancy reaches the capacity.
 
 Merges
 ------
@@ -664,7 +649,8 @@ Sparse neighbours are not merged. The capacity above holds without merges,
 because every position but the head keeps at least 8 entries. A merge would
 only free positions beyond the guaranteed capacity, which in_ready never
 lets the port use. This departs from the Requirements, section Function
-("sparse neighbors merge"), and stands as an open deviation.
+("sparse neighbors merge"), and is listed in the Design Review, section Open
+deviations.
 
 Busy and clock
 --------------
@@ -677,14 +663,13 @@ it. busy keeps the root gate open for the rest of the slot.
 Control
 =======
 
-The AXI4-Lite slave runs on axi_clk and serves one transaction at a time. A
-request crosses to core_clk through registers with a toggle handshake, and
-the response returns by a toggle handshake. Both clocks are timed together,
-so the hand-off is an ordinary timed path without synchronizers. The request
-travels a register ring with one stage for each slice hop to the owner of the
-address (the global registers or slice p). The slave itself answers unaligned
-addresses, addresses outside the register map and partial write strobes,
-without a ring access.
+The AXI4-Lite slave runs on axi_clk. A request crosses to core_clk through
+registers with a toggle handshake, and the response returns by a toggle
+handshake. Both clocks are timed together, so the hand-off is an ordinary
+timed path without synchronizers. The request travels a register ring with one
+stage for each slice hop to the owner of the address (the global registers or
+slice p). The slave itself answers unaligned addresses, addresses outside the
+register map and partial write strobes, without a ring access.
 
 Each request carries a 4-bit sequence tag, which counts up by one for each
 request. The first request after a core reset carries tag 1, and the response
@@ -692,7 +677,10 @@ registers reset to tag 0, so a response left over from before the reset
 never matches. A response whose tag does not match the outstanding request is
 dropped.
 
-.. list-table:: Access latency, core_clk cycles from the AXI handshake edge that completes the request
+The latencies below count core_clk cycles from the AXI handshake edge that
+completes the request.
+
+.. list-table:: Access latency
    :header-rows: 1
    :widths: 60 40
 
@@ -738,15 +726,28 @@ Clocks, resets and modes
 axi_clk is divided from core_clk outside the block with rising edges aligned,
 and arrives 0 to 100 ps after core_clk at the pins. A path within axi_clk
 launches and captures on one edge at that pin, so the window is modelled
-between the two clocks only, as inter-clock uncertainty in every mode: core_clk
-to axi_clk holds with 108 ps (8 ps plus the window) and sets up with axi_clk's
-70 ps, and axi_clk to core_clk sets up with 135 ps (35 ps plus the window) and
-holds with core_clk's 8 ps. Modelled as source latency on axi_clk instead, the
-window also put 100 ps of pessimism on every axi_clk to axi_clk path, on both
-sides, and 694 of the top's 4,432 hold buffers at its clock tree stage served
-such paths. The axi_clk registers are clocked 50 ps ahead of the core_clk
-registers, which splits the window between the crossings in each direction.
-Nothing in the block is asynchronous.
+between the two clocks only, as inter-clock uncertainty in every mode.
+
+.. list-table:: Uncertainty between the clocks
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Path
+     - Setup
+     - Hold
+   * - core_clk to axi_clk
+     - 70 ps (as within axi_clk)
+     - 108 ps (8 ps plus the window)
+   * - axi_clk to core_clk
+     - 135 ps (35 ps plus the window)
+     - 8 ps (as within core_clk)
+
+The window was first modelled as source latency on axi_clk. That also put
+100 ps of pessimism on every axi_clk to axi_clk path, on both sides, and 694
+of the top's 4,432 hold buffers at its clock tree stage served such paths.
+The axi_clk registers are clocked 50 ps ahead of the core_clk registers,
+which splits the window between the crossings in each direction. Nothing in
+the block is asynchronous.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -772,35 +773,28 @@ Nothing in the block is asynchronous.
 Resets
 ------
 
-core_rst_n and axi_rst_n are synchronous, active-low resets of their own
-domains. core_rst_n is registered once at the west edge. The control unit
-takes one more stage, and slice p takes p + 1 more, one for each slice hop.
-Each slice registers the reset of its partition once more. axi_rst_n passes
-two axi_clk stages, and the AXI side sees the core reset through one axi_clk
-register after the west-edge stage. ASAP7 scan flops have no asynchronous
-reset, so each flop has a synchronous reset or none, which also keeps all
-flops scannable.
+The observable outcome of each reset, the pipeline depths and the minimum
+pulse widths are given in the Interface manual, section Resets. Both resets
+are synchronous. core_rst_n is registered once at the west edge. The control
+unit takes one more stage, and slice p takes p + 1 more, one for each slice
+hop. Each slice registers the reset of its partition once more. axi_rst_n
+passes two axi_clk stages, and the AXI side sees the core reset through one
+axi_clk register after the west-edge stage. ASAP7 scan flops have no
+asynchronous reset, so each flop has a synchronous reset or none, which also
+keeps all flops scannable.
 
 test_mode and scan_en fan out to the slices without registers. A pipeline
 flop would sit on a scan chain and change them while shifting.
 
-A core reset alone resets everything on core_clk: the queues, counters, port
-enables, virtual times and error injection. The request and response toggles
-and the sequence tag reset with the core reset on both sides. An access in
-flight is then answered with SLVERR by the AXI side, and the slices, being in
-reset, never answer it. After the core reset the reset sweep runs, and the
-ports and the slave wait for it. The minimum pulse of 8 core_clk cycles is
-needed because the AXI side must see the core reset before the core side
-leaves it.
+The request and response toggles and the sequence tag reset with the core
+reset on both sides. An access in flight across a core reset is therefore
+answered with SLVERR by the AXI side, and the slices, being in reset, never
+answer it. The minimum core reset pulse is needed because the AXI side must
+see the core reset before the core side leaves it.
 
-An AXI reset alone returns the slave to idle. A write whose address and data
-were not both received is dropped. A request already sent to the core
-completes there, but its response is discarded. The slave keeps the toggles
-and the tag through an AXI reset and waits for the outstanding response
-before it takes a new access. The core registers keep their values.
-
-The observable outcome of each reset, the pipeline depths and the minimum
-pulse widths are given in the Interface manual, section Resets.
+The slave keeps the toggles and the tag through an AXI reset. A request
+already sent to the core completes there, and the slave waits for its
+response and discards it before it takes a new access.
 
 Test
 ====
@@ -809,33 +803,30 @@ All flops are scan flops. After synthesis the flow replaces each flop with an
 SDFHx1 of the same threshold flavour. This cell has only an inverted output,
 so data alternate in polarity along a chain. Chains hold at most 500 flops of
 one clock domain. The scan ports are fixed in the RTL, with scan_out tied low
-there, and the flow stitches the chains in bands from south to north, each
-chain running east and back west so that both ends lie near the west edge.
+there. At placement the flow stitches the chains in bands from south to
+north, each chain running east and back west so that both ends lie near the
+west edge.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 24 26 14 16 20
+   :widths: 28 34 16 22
 
    * - Chains
      - Ports
      - Clock
-     - Flops
      - Flops a chain
    * - partition p, 16 chains
      - scan_in[16p+15:16p], scan_out[16p+15:16p]
      - core_clk
-     - 3,212
-     - 201 (the last 197), stitched at placement
+     - 201 (the last 197)
    * - top, 10 chains
      - scan_in[73:64], scan_out[73:64]
      - core_clk
-     - 3,267
-     - 327 (the last 324), stitched at placement
+     - 327 (the last 324)
    * - top, 2 chains
      - scan_in[75:74], scan_out[75:74]
      - axi_clk
-     - 161
-     - 81 and 80, stitched at placement
+     - 81 and 80
 
 The scan rules follow Maxwell, "Design for Testability: Tunnelling Through
 the Test Wall", section 6 (Scan Design), rules 2, 8 and 9:
@@ -868,8 +859,8 @@ reset so that a reset always reaches them.
 A flow table is enabled only by an operation (read in phase 0, write in
 phase 2), by the tag sweep in slots with a dequeue, and by the reset sweep. A
 sublist store is enabled only by inserts beyond position 1, by split writes
-and by the prefetch. At idle no SRAM enable is asserted, and with one port
-active only that port's three macros are enabled.
+and by the prefetch. No other source enables a macro, so a port without
+traffic enables none of its three macros.
 
 .. list-table:: Clock gating
    :header-rows: 1
@@ -891,27 +882,27 @@ active only that port's three macros are enabled.
      - 3,428
      - 98
      - 93.5%
-   * - whole block (target at least 92%)
+   * - whole block
      - 16,276
      -
-     - 98.6% (make gated-share on the placed databases)
+     - 98.6% (16,053 flops, make gated-share on the placed databases)
 
-.. list-table:: Power targets (standard cells, SS, 0.63 V, 100 C)
+.. list-table:: Standard-cell power at SS
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 50 25 25
 
    * - Workload
-     - Target
-     - Measured
-   * - full load: all ports, minimum packets, random ranks
-     - reference
+     - Power
+     - Share of full load
+   * - full load (all ports, minimum packets, random ranks)
      - 28.76 mW
-   * - idle: clocks running, no traffic
-     - at most 15% of full load
-     - 3.41 mW, 11.9%
+     - 100%
+   * - idle (clocks running, no traffic)
+     - 3.41 mW
+     - 11.9%
    * - one port at full rate, others idle
-     - at most 40% of full load
-     - 9.70 mW, 33.7%
+     - 9.70 mW
+     - 33.7%
 
 The measured figures come from make power on build B of
 runs/clock_structure.rst (flow of commit 89c7e95).
@@ -921,7 +912,7 @@ fakeram7_2048x39 at full enable, scaled by the enable duty that the workload
 shows. These figures are estimates. With every cycle enabled the four flow
 tables would draw 14 mW and the eight sublist macros 16 mW, which bounds the
 macro power. The fakeram Liberty charges 1.345 pJ on each clock edge (2.4 mW
-at 892.9 MHz while the clock runs), which would count the macros twice.
+at the core clock while the clock runs), which would count the macros twice.
 Power runs therefore read a run-time copy of that view with its internal
 power removed and add the duty-scaled figure as macro power.
 
@@ -929,15 +920,15 @@ Floorplan
 =========
 
 The outline is 5:1, with its long edges facing the packet buffer (south) and
-the egress pipeline (north). Its height is set by the flow-table macro, which
-is 20.33 x 166.6 um and is placed in R0 or MY only. With 4.72 um above and
-below it for edge rows and pin access, the height is 176.04 um, and the width
-is 5 x 176.04 = 880.20 um. The core lies 2.16 um inside the die.
+the egress pipeline (north). Its height is set by the flow-table macro (table
+below), which is placed in R0 or MY only. With 4.72 um above and below it
+for edge rows and pin access, the height is 176.04 um, and the width is 5 x
+176.04 = 880.20 um (154,950 um2). The core lies 2.16 um inside the die.
 
-The RTL is frozen at commit a4293c1, and with it the outline: 880.20 x
-176.04 um, 154,950 um2. Later changes to the frozen design are made as ECOs.
+The RTL is frozen at commit a4293c1, and the outline with it. Later changes
+to the frozen design are made as ECOs.
 
-.. list-table:: Outline
+.. list-table:: Macro and partition sizes
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -945,10 +936,6 @@ The RTL is frozen at commit a4293c1, and with it the outline: 880.20 x
      - Width (um)
      - Height (um)
      - Area (um2)
-   * - die
-     - 880.20
-     - 176.04
-     - 154,950
    * - fakeram7_2048x39 (x4)
      - 20.33
      - 166.6
@@ -972,13 +959,13 @@ dequeue pins on the north edge over the partition. Pins are on M4 and M5, and
 Partition area
 --------------
 
-Utilization is cell and macro area over the core area. The partition die is
-136.08 x 92.88 um with the core 1.08 um inside it, so the core is 133.92 x
-90.72 um (12,149 um2). At the 54% at which placement starts this leaves room
-for 6,561 um2 of cells and macros. The two fakeram7_64x256 (33.25 x 46.8 um
-each) take 3,112 um2, so the 27,809 cells of the first synthesis may take
-about 3,449 um2, or 0.124 um2 a cell. The floorplan check holds the placed
-utilization between 50% and 60%.
+Utilization is cell and macro area over the core area. The partition core lies
+1.08 um inside its die (table Macro and partition sizes), so the core is
+133.92 x 90.72 um (12,149 um2). At the 54% at which placement starts this
+leaves room for 6,561 um2 of cells and macros. The two fakeram7_64x256 (33.25
+x 46.8 um each) take 3,112 um2, so the 27,809 cells of the first synthesis may
+take about 3,449 um2, or 0.124 um2 a cell. The floorplan check holds the
+placed utilization between 50% and 60%.
 
 .. list-table::
    :header-rows: 1
@@ -1107,11 +1094,10 @@ Timing budgets
 ==============
 
 All modes are timed at SS (0.63 V, 100 C) for setup and at SS and FF for
-hold, with 5% on-chip variation on cells and nets, early and late. The fakeram
-views are derated by 10% (240 ps from clock to read data, 55 ps setup and
-hold, estimates). The top's port budgets are given with the ports in the
-Interface manual. They count from the mean clock arrival at the port
-registers, and all ports are registered at the block edge.
+hold, with 5% on-chip variation on cells and nets, early and late. The
+fakeram views are derated as section Memories states. Every port is
+registered at the block edge, and the top's port budgets are given in the
+Interface manual, section Port timing.
 
 Clock structure
 ---------------
@@ -1134,7 +1120,7 @@ gate below a tree sink. Registers that no gate drives stay on the builder's
 register tree.
 
 Macro clocks. A macro's gate is an ICGx8DC too. After the tree is built it is
-moved up to the net that feeds its leaf buffer, because the gate's own delay
+moved up to the net that feeds its leaf buffer, because the gate's delay
 and the macro's pin load put the macro clock 40 ps behind the registers at SS,
 which cost the sublist stores 1,116 hold buffers on their inputs. Moved up,
 the sublist stores are clocked about 25 ps ahead of the register mean at SS
@@ -1152,9 +1138,9 @@ Top trunk. The clock enters at the west edge and must reach the far
 partition about 800 um away. The tree builder reached it over 17 buffer
 levels, with the partition pin at about 600 ps at SS before any balancing,
 and then delayed every nearer sink to match (top registers at 962 ps at SS).
-The top therefore has a trunk of its own: one BUFx24 at the pin, one in the
-control region, one east of each flow table and one in the middle of each
-slice, 10 in all, at mid-height of the rows south of the partitions. The
+The top therefore has a separate trunk of 10 BUFx24 at mid-height of the
+rows south of the partitions, one at the pin, one in the control region, one
+east of each flow table and one in the middle of each slice. The
 partitions' root gates hang on the trunk directly. Every region (the
 control region and each slice) gets a tap buffer at the centre of its other
 sinks, fed from the nearest trunk buffer, and the tree builder grows only the
@@ -1168,15 +1154,16 @@ further than 25 um from its driver (8 um for a macro or partition clock pin)
 has its registers grouped by place, within 20 um of the farthest one, and each
 group gets a buffer at its centre, so that long leaves route on the clock
 layers. A register-group gate further than 25 um from its driver gets such a
-buffer beside it, since the dequeue port registers in the strip north of the
-partitions, whose gates stood up to 113 um from their leaf buffers, arrived
-97 ps after the mean in the routed top. A branch buffer whose registers all arrive more than 50 ps
-after the mean at SS moves up one level while that gains at least 5 ps, and
-for the registers of a group gate the climb starts at the gate's driver. Every register
-on a port path that arrives more than 40 ps before the mean at SS gets a
-delay buffer of its own, since sign-off holds port registers within 5% of the
-period of the mean at every corner. axi_clk is then delayed at its pin until
-its registers lie 50 ps ahead of the core_clk registers.
+buffer beside it, because the dequeue port registers in the strip north of
+the partitions, whose gates stood up to 113 um from their leaf buffers,
+arrived 97 ps after the mean in the routed top. A branch buffer whose
+registers all arrive more than 50 ps after the mean at SS moves up one level
+while that gains at least 5 ps, and for the registers of a group gate the
+climb starts at the gate's driver. Every register on a port path that
+arrives more than 40 ps before the mean at SS gets a delay buffer, because
+sign-off holds port registers within 5% of the period of the mean at every
+corner. axi_clk is then delayed at its pin until its registers lead the
+core_clk registers as section Clocks, resets and modes states.
 
 The top's global-route repair keeps margins for what its last legalisation,
 the reroute and detailed routing cost. Hold is repaired with 20 ps of margin
@@ -1187,8 +1174,9 @@ worst hold path starts at an input port are repaired against a hold
 uncertainty 32 ps above the specified one on top of that margin, since such
 paths went from at least +12.0 ps at repair to -7.7 ps on a final extraction,
 and with the trunk a scan input repaired 25 ps above it reached -12.8 ps in
-sign-off. Slew is repaired with a 15% margin, since a 150 um data net read
-302.3 ps at global route and 442.8 ps routed (limit 320 ps). The margins
+sign-off. Slew is repaired with a 15% margin, because a 150 um data net read
+302.3 ps at global route and 442.8 ps routed, above the Liberty limit
+(section Fanout). The margins
 serve the repair only, and timing is reported against the constraints.
 
 Root gates and long paths
@@ -1199,8 +1187,7 @@ delay, so its enable is launched from a register in the same slice. Paths
 between slices are pipelined about every 200 um. With the platform's wire
 model (32 ohm and 0.17 fF a micrometre) and repeaters about every 60 um, 200
 um of wire costs about 180 ps at SS by estimate, which leaves most of the
-cycle to logic. The register ring has one stage for each slice hop, and the
-core reset one for each slice.
+cycle to logic.
 
 Partition port budgets
 ----------------------
@@ -1210,7 +1197,7 @@ to registers in its slice, so each budget is a register's clock to output, or
 its setup, plus 10 to 40 um of wire and a buffer. At SS a slice flop gives
 about 86 ps from clock to output and a BUFx2 about 37 ps, and the wire adds
 about 5 ps. At FF the flop alone gives about 40 ps. Budgets count from the
-mean clock arrival at the registers (1.1199 ns period, 10 ns in shift).
+mean clock arrival at the registers.
 
 .. list-table:: Partition port budgets (max / min)
    :header-rows: 1
@@ -1277,9 +1264,9 @@ such pins spread over a placement cluster of about 30 um a side add about
 60 um of wire (10 fF at 0.17 fF a micrometre), 44 fF in all. A BUFx2 at SS
 then gives about 260 ps of transition from a 40 ps input, within the
 Liberty limit of 320 ps. The flow's design repair buffers every net above the
-limit. Clock nets stay below it as built: each group of registers under one
-clock gate or clock buffer holds at most 24 of them (Top clock tree), and the
-tree builder's own clusters are smaller.
+limit. Clock nets stay below it as built. Each group of registers under one
+clock gate or clock buffer holds at most 24 of them (section Clock
+structure), and the tree builder's clusters are smaller.
 
 Verification
 ============
@@ -1326,7 +1313,7 @@ two random seeds, and counts it for coverage and mutants.
      - virtual time across two wraps of 2^16 with a backlogged costly flow,
        idle flows that return after vt has moved more than 2^15
    * - queue_full
-     - two ports filled to 320 in rank orders that split rows and insert
+     - two ports filled to capacity in rank orders that split rows and insert
        next to a split, then drained and refilled near the head
    * - axi_weight
      - cost writes and flow reads under back-to-back packets of the flow
@@ -1390,27 +1377,28 @@ top's workload run.
    * - Target
      - Limit
      - Result
-   * - setup and hold in every mode at SS, hold also at FF, 5% OCV
+   * - setup and hold in every mode (section Timing budgets)
      - closed
-     - partition: setup +11.5 ps, hold +10.4 ps (FF); top: hold -0.4 ps at FF on one endpoint (not met)
+     - setup +11.5 ps and hold +10.4 ps (FF) in the partition, hold
+       -0.4 ps at FF on one endpoint of the top (not met)
    * - cycles between accepted operations at each port, full load
      - 3 (bench figure cycles_per_packet)
-     - 3 (RTL)
+     - met (section Verification)
    * - dequeue latency, request to pointer at the north edge
      - at most 6 cycles (bench figure dequeue_latency)
-     - 3 (RTL)
+     - met (section Verification)
    * - SLVT share of cells
      - at most 28%
      - 0.00% (4 of 129,900 cells)
    * - flops behind clock gates
      - at least 92%
-     - 98.6% (16,053 of 16,276)
+     - met (section Power)
    * - idle standard-cell power
      - at most 15% of full load
-     - 3.41 mW, 11.9%
+     - met (section Power)
    * - one-port standard-cell power
      - at most 40% of full load
-     - 9.70 mW, 33.7%
+     - met (section Power)
    * - SRAM enables at idle
      - none asserted
      - none
@@ -1433,7 +1421,7 @@ buffer HB2xp67 in place of a BUFx2, and a slew driver that is already SLVT a
 wider buffer, where the routed vias fit the new master's pins. SLVT is used
 only by these swaps.
 
-The project's own scripts cover what the signoff command does not measure:
+Scripts in the project cover what the signoff command does not measure:
 
 - a scan shift simulation through every chain,
 - a short four-state simulation (Icarus) in which no control output is
