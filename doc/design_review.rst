@@ -119,16 +119,16 @@ Plan review
      - serious
      - Power runs read a copy of the fakeram view without internal power,
        and macro power is the estimate times the measured duty.
-     - full-load power report with the power and duty of each macro (not
-       yet run)
+     - make power, which reports the power and enable duty of each macro
+       at full load
    * - R10
      - The outside divider delays axi_clk by 34 ps (FF) to 84 ps (SS), and
        a hand-off bit between adjacent flops arrives after about 32 ps at
        FF, so hold fails once axi_clk lags by about 29 ps.
      - serious
      - The integration notes set a lag window of 0 to 100 ps, modelled as
-       source latency on axi_clk in every mode.
-     - hold at FF in every mode (not yet run), every testbench run, and
+       uncertainty between core_clk and axi_clk in every mode.
+     - hold at FF in every mode (signoff slack), every testbench run, and
        registers with the lag varied per access (Specification, section
        Verification)
    * - R11

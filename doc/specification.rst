@@ -613,9 +613,9 @@ upper part in a free row, next takes the lower part and the upper part is
 still written.
 
 After a refill the head holds at least 8 entries, so it empties at most once
-in 8 slots and the prefetch is needed at most that often. Phase 2 carries only
-the prefetch, so no request waits for the sublist store and there is no
-maintenance queue. The head therefore does not run dry at one extract per
+in 8 slots and the prefetch is needed at most that often. Phase 2 carries
+the prefetch or a split's spill write and never both (section Split), so no
+request waits for the sublist store and there is no maintenance queue. The head therefore does not run dry at one extract per
 slot while the partition holds entries.
 
 Capacity
@@ -1264,9 +1264,9 @@ such pins spread over a placement cluster of about 30 um a side add about
 60 um of wire (10 fF at 0.17 fF a micrometre), 44 fF in all. A BUFx2 at SS
 then gives about 260 ps of transition from a 40 ps input, within the
 Liberty limit of 320 ps. The flow's design repair buffers every net above the
-limit. Clock nets stay below it as built. Each group of registers under one
-clock gate or clock buffer holds at most 24 of them (section Clock
-structure), and the tree builder's clusters are smaller.
+limit. A register-group gate drives at most 16 registers (section Clock
+structure). The tree builder's clusters and the top's leaf groups have no
+count limit of their own and are held to 32 by sign-off's electrical check.
 
 Verification
 ============

@@ -354,3 +354,39 @@ the named stage. A dash means the stage was not reached.
      - 0
      - 3,702 (final, own cells)
      - clock_structure.rst
+
+   * - port registers pulled to +10 ps, V1 spacing 27 nm, build C
+     - 9c0173b
+     - pifo_top
+     - GDS, sign-off clocks and slack only (fail: both)
+     - +7.5 (sign-off)
+     - 0
+     - -5.3 (FF, sign-off)
+     - 0
+     - 0
+     - not read
+     - port_registers.rst
+
+   * - a tap per slice for the north strip
+     - 3d29f1e
+     - pifo_top
+     - global route, stopped (core_clk skew 210.7 ps at SS)
+     - not read
+     - not read
+     - not read
+     - 0
+     - \-
+     - \-
+     - port_registers.rst
+
+   * - every register pulled to +50 ps, no north tap, build D
+     - c96c208
+     - pifo_top
+     - routed, stopped before the ECO
+     - not read
+     - not read
+     - +10.0 (FF, global route)
+     - 0
+     - 0
+     - \-
+     - port_registers.rst
