@@ -130,15 +130,17 @@ wrappers and the insert and refill datapaths are as wide for 40 sublists as
 for 64. The rest of the partition's flops hold the minima array, the free-row
 flags and control.
 
-The top's synthesized logic lies 7% under its estimate. The block as placed
+The top's synthesized logic lies 2% under its estimate. The block as placed
 does not meet the sum of the estimates, because of the partitions' size and
 of the cells that placement and clock building add. The table below counts
-the cells by kind in the final netlists of build B in
-runs/clock_structure.rst. The top's
-hold buffers are the largest difference after the partitions. About 600 of
-them serve port paths repaired with a margin for routing, and most of the
-rest serve paths that cross the 116 to 172 ps of register skew that the
-top's tree still has at SS.
+the cells by name in the final netlists of the make signoff at c96c208
+(runs/closure_signoff.rst). The top's hold buffers are the largest
+difference after the partitions, and the table Top hold buffers gives the
+paths that they serve. Scan shift paths take 2,092 of them. A shift path
+has no logic, so a chain neighbour clocked later than its predecessor by more
+than the flop's clock-to-output needs a buffer, and the top's register
+arrivals spread over 188.7 ps at SS. Paths between the two clocks take
+another 665, against an inter-clock hold uncertainty of up to 108 ps.
 
 .. list-table:: Cells of each level (taps and fill aside)
    :header-rows: 1
@@ -150,28 +152,49 @@ top's tree still has at SS.
      - pifo_top
    * - synthesized logic, flops and clock gates
      -
-     - 24,152
-     - 15,829
+     - 24,144
+     - 15,889
    * - repair and port buffers
      -
-     - 2,065
-     - 2,445
+     - 2,074
+     - 2,480
    * - clock tree and register-group gate copies
      -
      - 390
-     - 531
+     - 425
    * - hold buffers
      -
      - 364
-     - 3,211
+     - 4,642
    * - placed, each
      - 23,000 / 17,000
-     - 26,971
-     - 22,016
+     - 26,972
+     - 23,436
    * - whole block (four partitions and the top)
      - about 109,000
-     - 129,900
+     - 131,324
      -
+
+.. list-table:: Top hold buffers by the path that they serve
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Buffers
+   * - scan shift, core_clk / axi_clk
+     - 1,883 / 209
+   * - core_clk to core_clk
+     - 1,111
+   * - core_clk to an SRAM
+     - 391
+   * - axi_clk to core_clk
+     - 393
+   * - axi_clk to axi_clk
+     - 320
+   * - core_clk to axi_clk
+     - 272
+   * - partition outputs to core_clk
+     - 63
 
 .. list-table:: Synthesis
    :header-rows: 1
@@ -182,7 +205,7 @@ top's tree still has at SS.
    * - partition cells after synthesis
      - 26,926
    * - top cells after synthesis (partitions excluded)
-     - 16,668
+     - 16,660
    * - control flops
      - 161 on axi_clk, about 550 on core_clk
 
@@ -895,17 +918,18 @@ traffic enables none of its three macros.
      - Power
      - Share of full load
    * - full load (all ports, minimum packets, random ranks)
-     - 28.76 mW
+     - 28.78 mW
      - 100%
    * - idle (clocks running, no traffic)
-     - 3.41 mW
+     - 3.43 mW
      - 11.9%
    * - one port at full rate, others idle
-     - 9.70 mW
+     - 9.71 mW
      - 33.7%
 
-The measured figures come from make power on build B of
-runs/clock_structure.rst (flow of commit 89c7e95).
+The measured figures come from make power in the make signoff at c96c208
+(runs/power_ir.rst, with the power of each part of the tree and the SRAM
+duty).
 
 Macro power is taken as 2.0 mW per fakeram7_64x256 and 3.5 mW per
 fakeram7_2048x39 at full enable, scaled by the enable duty that the workload
@@ -974,9 +998,9 @@ placed utilization between 50% and 60%.
    * - Item
      - Value
    * - cell area after synthesis
-     - 3,329 um2 (27,673 cells)
-   * - utilization at placement
-     - 54.4% at the start, 56.0% placed
+     - 3,314 um2 (26,926 cells)
+   * - utilization at the start of placement
+     - 54.8%
 
 The two macros stand on the south edge of the core and face each other, the
 west one in MY and the east one in R0, with the sublist datapath between
@@ -1076,11 +1100,11 @@ and bumps.
    * - pifo_top (bumps to partition pins)
      - 2.0%
      - 12.6 mV
-     - 1.59% at 1.25 x full load (8.0 mV at full load, VSS)
+     - 1.63% at 1.25 x full load (8.2 mV at full load, VSS)
    * - pifo_partition (pins to cells)
      - 0.4%
      - 2.5 mV
-     - 0.24% at 1.25 x full load (1.2 mV at full load, VSS)
+     - 0.395% at 1.25 x full load (2.0 mV at full load, VSS)
    * - total
      - 2.4%
      - 15.1 mV
@@ -1379,8 +1403,9 @@ top's workload run.
      - Result
    * - setup and hold in every mode (section Timing budgets)
      - closed
-     - setup +11.5 ps and hold +10.4 ps (FF) in the partition, hold
-       -0.4 ps at FF on one endpoint of the top (not met)
+     - partition: setup +10.9 ps (SS), hold +9.8 ps (FF). Top: setup
+       +45.0 ps (SS), hold +1.0 ps (FF) and -7.7 ps at SS on three
+       endpoints behind scan_in[65] (not met)
    * - cycles between accepted operations at each port, full load
      - 3 (bench figure cycles_per_packet)
      - met (section Verification)
@@ -1389,7 +1414,7 @@ top's workload run.
      - met (section Verification)
    * - SLVT share of cells
      - at most 28%
-     - 0.00% (4 of 129,900 cells)
+     - 0.01% (19 of 131,324 cells)
    * - flops behind clock gates
      - at least 92%
      - met (section Power)
@@ -1407,7 +1432,7 @@ top's workload run.
      - only port 0's flow table and two sublist macros (port 0 active)
    * - static IR drop at 1.25 x full load
      - 2.0% at the top, 0.4% in a partition
-     - top 1.63%, partition 0.39%
+     - met (section Power grid and bumps)
 
 The results above come from build B of runs/clock_structure.rst (flow of
 commit 89c7e95) and the partition built with it, by the signoff command and

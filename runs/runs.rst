@@ -390,3 +390,28 @@ the named stage. A dash means the stage was not reached.
      - 0
      - \-
      - port_registers.rst
+
+   * - make signoff in a clean clone, closure flow
+     - c96c208
+     - pifo_partition
+     - GDS, views, sign-off (SIGNOFF PASS)
+     - +10.9 (sign-off)
+     - 0
+     - +9.8 (FF), +14.5 (SS, final)
+     - 0
+     - 0
+     - 3,775 (final, own cells)
+     - closure_signoff.rst
+
+   * - same run
+     - c96c208
+     - pifo_top
+     - GDS, views, sign-off (fail: drc and levels on stale pending rows;
+       open: slack, clocks)
+     - +45.0 (sign-off)
+     - 0
+     - -7.7 (SS, sign-off), +1.0 (FF)
+     - 0
+     - 0
+     - 3,802 (final, own cells)
+     - closure_signoff.rst
