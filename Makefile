@@ -72,11 +72,12 @@ OWN_CHECKS := scan-shift four-state flat-timing clock-metrics design-metrics pow
 # windows around its markers. A report, outside make signoff.
 RECHECK_OUT := build/checks/route_recheck
 RECHECK_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+RECHECK_TILE := 50
 
 route-recheck:
 	@mkdir -p $(RECHECK_OUT)
 	@for level in pifo_partition pifo_top; do \
-	  DATABASE=$(FLOW_OUT)/$$level/final.odb THREADS=4 REPORT=$(RECHECK_OUT)/$$level.rpt \
+	  DATABASE=$(FLOW_OUT)/$$level/final.odb THREADS=4 TILE=$(RECHECK_TILE) REPORT=$(RECHECK_OUT)/$$level.rpt \
 	    openroad -no_splash -exit checks/route_recheck.tcl > $(RECHECK_OUT)/$${level}_check.log 2>&1 || exit 1; \
 	  test -f $(RECHECK_OUT)/$$level.rpt || { echo "$$level: no router report"; exit 1; }; \
 	  echo "== $$level"; \

@@ -1434,10 +1434,11 @@ top's workload run.
      - 2.0% at the top, 0.4% in a partition
      - met (section Power grid and bumps)
 
-The results above come from build B of runs/clock_structure.rst (flow of
-commit 89c7e95) and the partition built with it, by the signoff command and
-the make targets that the README lists. That build was not a make signoff from
-a clean checkout, and the design is not signed off.
+The results above come from make signoff at c96c208 in a clean clone with an
+empty build folder (runs/closure_signoff.rst), by the signoff command and the
+make targets that the README lists. The partition is signed off. The top is
+not: judged with the pending list of that run, it is SIGNOFF OPEN on hold at
+SS and on the north port registers' skew, so the design is not signed off.
 
 The routed top is repaired by cell swaps alone, so that its routing stands.
 Setup misses take a faster threshold-voltage flavour, up to SLVT, and hold

@@ -58,9 +58,14 @@ sits at the mean arrival (u_control.busy_chain[13], 581.2 ps at SS), and the
 capturing register is clocked at 693.5 ps, 112 ps later, behind a slow leaf
 (clkbuf_leaf_18 of slice 0's tap, 66.4 ps with 24 fF). The top's port paths
 are repaired at global route against 52 ps of extra hold margin, which held
-at the tree's estimate but not on the routed clock. The ECO stage could not
-add a buffer (top_buffer_eco), and the port buffer stayed a BUFx2. Hold at
-TT (+3.1 ps) and FF (+1.0 ps) passes.
+at the tree's estimate but not on the routed clock. The ECO stage's own
+timing saw the endpoint at -14.7 ps and made no swap on it, so the port
+buffer stayed a BUFx2, and the stage adds no buffers (top_buffer_eco)::
+
+    vt delay gen_port[0].u_slice.u_rank_alu.one_scaled[0][9]$_DFF_P_/SI slow: -14.7 ps
+    vt delay: 29 buffers to HB2xp67, 0 undone for setup
+
+Hold at TT (+3.1 ps) and FF (+1.0 ps) passes.
 
 Port registers
 --------------
@@ -173,6 +178,21 @@ ps (in_ready[0] clock to output at SS), within the tolerance of 5 ps::
 
     ss     in_ready[0]      clock_to_output  rise      836.3     838.6   -2.36  ok
     CHECK views-check PASS (tolerance 5 ps, load 10 fF)
+
+Judged again
+------------
+
+With the pending list of commit 1870d60, make signoff ran again in the same
+build folder of a clean clone of that commit from 05:21 to 06:31 UTC. Every
+flow stage was reused by its content hash, and only the sign-off and the own
+checks ran, beside the partition's router recheck::
+
+    signoff pifo_partition: SIGNOFF PASS pifo_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff pifo_top: SIGNOFF OPEN pifo_top (not signed off): 27 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The open lines and every own script's result were those of the first run.
+The sign-off logs of this judgement are runs/pifo_top_signoff_c96c208.txt and
+runs/pifo_partition_signoff_c96c208.txt.
 
 Not run
 -------

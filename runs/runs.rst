@@ -415,3 +415,15 @@ the named stage. A dash means the stage was not reached.
      - 0
      - 3,802 (final, own cells)
      - closure_signoff.rst
+
+   * - same layouts judged again with the pending list corrected
+     - 1870d60
+     - pifo_top
+     - sign-off (SIGNOFF OPEN: slack, clocks)
+     - +45.0 (sign-off)
+     - 0
+     - -7.7 (SS, sign-off), +1.0 (FF)
+     - 0
+     - 0
+     - 3,802 (final, own cells)
+     - closure_signoff.rst

@@ -18,61 +18,63 @@ the cells after placement, runs/pifo_partition_final.png the partition.*
 
 ## Status
 
-The design is **not signed off**. The figures below come from the flow of
-commit `89c7e95`, built on this machine from an empty build folder for the
-partition and from a copy of its placed top for the top's later stages
-(build B of runs/clock_structure.rst). It was not a `make signoff` from a
-clean checkout. The partition passed the signoff command (SIGNOFF PASS, 28
-checks, once its GDS was streamed). The top failed drc (two V1.S.2 markers
-beside copies of a register-group gate), slack (hold -0.4 ps at FF on one
-endpoint) and clocks (the north port registers up to 97 ps after the mean at
-SS, against 56 ps), and flat timing misses hold at FF by 8.1 ps on the same
-north registers. Its levels check failed only because the partition's
-sign-off ran in another build folder. Every other own script
-passes, design-metrics included: neither level has a cell that drives no load
-or a dummy load of its clock tree. The last signed-off layouts are those of
-`make signoff` at `764b185` (runs/make_signoff_summary_764b185.txt), whose
-only own-script miss was design-metrics.
+The design is **not signed off**. The partition is signed off (SIGNOFF
+PASS); the top is not, with two checks open. Hold at SS misses by 7.7 ps on
+three endpoints behind the scan input scan_in[65], and 22 of the 257 north
+port registers arrive more than 56 ps after the clock mean at SS (78.9 ps at
+worst). The top's clock tree also misses the goals set for it: 728.4 ps of
+insertion to the latest register against about 600, 188.7 ps of register
+skew at SS against 60, and 4,642 hold buffers against about 1,500.
 
-That commit changed the clock structure of both levels, the axi_clk window's
-constraint, the top's synthesis (no dead bits) and the fanout limit; the
-record is runs/clock_structure.rst and every open item stands in
-signoff/pending with its figure.
+The figures below come from `make signoff` on commit `c96c208` in a clean
+clone with an empty build folder (runs/closure_signoff.rst), whose flow is
+that of this release. That run's top verdict was SIGNOFF FAIL only because
+two pending rows (drc, levels) described an older build. With the pending
+list corrected (commit `1870d60`), the same layouts were judged again by
+`make signoff` in that build folder, every stage reused: pifo_partition
+SIGNOFF PASS (28 checks), pifo_top SIGNOFF OPEN (27 passed, open slack and
+clocks). Every own script passed in both runs
+(runs/make_signoff_summary_c96c208.txt). Every open item stands in
+signoff/pending with its figure and cause, and doc/integration.rst lists
+them in plain words.
 
 The RTL is frozen at commit `a4293c1`, and with it the outline of 880.20 x
-176.04 um (154,950 um2). Every open item stands in signoff/pending with its
-figure.
+176.04 um (154,950 um2).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, cycles between accepted operations per port | 3 | 3 | bench test=workload |
-| dequeue latency, request to pointer | at most 6 cycles | 3 | bench, every run |
+| throughput, cycles between accepted operations per port | 3 | 3 | signoff bench, test=workload |
+| dequeue latency, request to pointer | at most 6 cycles | 3 | signoff bench, every run |
 | bench runs passing on RTL | 12 of 12 | 12 of 12 | signoff bench |
 | gate-level bench on the final netlists | every run | pass (24 of 24 items at the top, 4 of 4 in the partition) | signoff gatesim |
-| mutants caught, top, all / control | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | signoff pifo_top |
-| mutants caught, partition, all / control | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | signoff pifo_partition |
-| RTL line / branch coverage | 90% / 90% | 100% / 100% (partition), 100% / 99.75% (top), with written exclusions | signoff coverage, both levels (in CI) |
-| placed cells, whole block (taps and fill aside) | about 109,000 | 129,900 (4 x 26,971 + 22,016), 3,211 of them hold buffers at the top and 364 in each partition; no cell drives no load | make design-metrics |
-| partition cells after synthesis | nearest 23,000 (40 to 64 sublists) | 26,926 with 40 sublists, the lowest allowed (Sizing in the specification) | signoff pifo_partition size |
-| partition setup / hold, every mode, SS and FF | closed | setup +11.5 ps (SS), hold +10.4 ps (FF) | signoff pifo_partition |
-| top setup / hold, every mode, SS, FF and TT | closed | setup +45.0 ps (SS); hold **-0.4 ps at FF** on one endpoint (u_control.core_ready), met at SS | signoff pifo_top slack |
-| flat timing, both levels, every mode, SS and FF | closed | top with its four partitions: setup +11.6 ps (SS), hold +8.0 ps (SS) and **-8.1 ps (FF)** | make flat-timing |
+| mutants caught, all / control | 85% / 70% | 93.3% / 95% at both levels (28 of 30, 19 of 20) | signoff mutants |
+| RTL line / branch coverage | 90% / 90% | 100% / 100% (partition), 100% / 99.75% (top), with written exclusions | signoff coverage |
+| placed cells, whole block (taps and fill aside) | about 109,000 | **131,324** (4 x 26,972 + 23,436), 4,642 of them hold buffers at the top; no cell drives no load | make design-metrics |
+| partition cells after synthesis | nearest 23,000 (40 to 64 sublists) | 26,926 with 40 sublists, the lowest allowed (Sizing in the specification) | signoff size |
+| partition setup / hold, every mode | closed | setup +10.9 ps (SS), hold +9.8 ps (FF) | signoff slack |
+| top setup / hold, every mode, SS, TT and FF | closed | setup +45.0 ps (SS); hold **-7.7 ps at SS** on 3 endpoints (scan_in[65]), +3.1 ps at TT, +1.0 ps at FF | signoff slack |
+| flat timing, both levels, every mode, SS and FF | closed | setup +17.8 ps (SS), hold +3.5 ps (SS) and +1.0 ps (FF) | make flat-timing |
 | slew, capacitance, fanout | within Liberty and SDC limits, fanout at most 32 | none over at either level (28 of 28 items at each) | signoff electrical |
-| clock slew at TT, port-register skew | 60 ps; 56 ps from the mean | partition within both; top: **34 of 257 port registers over** at SS (deq_ptr[0] 97.0 ps after the mean), 16 at FF | signoff clocks |
-| partition utilization at placement start | 54% | 54.4% | flow floorplan check |
-| flops behind clock gates | at least 92% | 98.6% of the block, 16,053 of 16,276 (register-group gates alone: top 93.5%, partition 82.3%) | make gated-share-final |
-| SLVT share of cells | at most 28% | 0.00% (4 of 129,900 cells, at the top) | make design-metrics |
-| idle / one-port standard-cell power against full load | 15% / 40% | 11.9% / 33.7% (3.41, 9.70 and 28.76 mW of standard cells; block 4.96 mW at idle with macros) | make power |
+| clock slew at TT, port-register skew | 60 ps; 56 ps from the mean | partition within both; top: **22 of 257 port registers over** at SS (deq_ptr[14] 78.9 ps after the mean), 16 at TT, none at FF | signoff clocks |
+| top clock tree (goals of the closure work) | about 600 ps insertion, 60 ps skew, about 1,500 hold buffers | **728.4 ps** latest, **188.7 ps** skew at SS (83.6 ps at FF), **4,642** hold buffers | make clock-metrics, make hold-classes |
+| partition utilization at placement start | 54% | 54.8% | flow floorplan |
+| flops behind clock gates | at least 92% | 98.6% of the block, 16,053 of 16,276 | make gated-share-final |
+| SLVT share of cells | at most 28% | 0.01% (19 of 131,324 cells, at the top) | make design-metrics |
+| idle / one-port standard-cell power against full load | 15% / 40% | 11.9% / 33.7% (3.43, 9.71 and 28.78 mW of standard cells) | make power, runs/power_ir.rst |
 | SRAM enables, idle / one port | none / that port's only | none at idle; with port 0 active, only its flow table and two sublist macros | make power |
-| static IR drop at 1.25 x full load, top / partition | 2.0% / 0.4% | 1.63% (VSS) and 1.56% (VDD) from the 70 bumps / 0.39% (VSS, against 0.4%) | make ir |
+| static IR drop at 1.25 x full load, top / partition | 2.0% / 0.4% | 1.63% (VSS) and 1.56% (VDD) from the 70 bumps / 0.395% (VSS) | signoff ir, make ir |
 | scan chains shift, SRAMs held off in shift | every chain | 76 chains (80 to 327 flops), 16 per partition (197 to 201), no SRAM enable while shifting | make scan-shift |
 | no unknown control output after reset (four-state) | none | none in 2,423 cycles | make four-state |
-| DRC / LVS | no class beyond a stock block's | partition: pass; top: LVS passes, DRC fails on two V1.S.2 markers beside ICGx8DC gate copies (pending pifo_top:drc). drt::check_drc on a database read back reports markers that its own tiling creates; each rechecked in a window of its own reports nothing (runs/route_recheck.rst, pending route_recheck, a tool row) | signoff drc, lvs; make route-recheck |
+| DRC / LVS | no class beyond a stock block's | pass at both levels | signoff drc, lvs |
+| top timing model against flat timing, port 0 | within 5 ps | 2.36 ps at worst (36 arcs, SS, TT and FF) | make views-check |
 
 Capacity is 320 descriptors per port (8 per sublist, 40 sublists), and
 sublists are never merged. Both depart from the requirements' Function section
-and are listed as open deviations in doc/design_review.rst. Every open item
-stands in signoff/pending with its figure.
+and are listed as open deviations in doc/design_review.rst. The router's own
+check of a finished database reports markers that come from its tiling
+(runs/route_recheck.rst). make route-recheck now checks the die in tiles of
+50 um and keeps a marker only if it stays in a window of its own. On the
+partition of the c96c208 run it found 453 markers in its tiles and kept none.
 
 ## Documents
 
@@ -105,6 +107,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, read where it lies.
 | `make flat-timing clock-metrics design-metrics` | flat timing of both levels' final netlists with each instance's parasitics; insertion delay and skew; utilization, cell classes, SLVT share and cells that drive no load |
 | `make power ir` | standard-cell power at idle, one port and full load with duty-scaled macro power and SRAM enables; static IR drop per workload at both levels |
 | `make gated-share-final` | share of flops behind a clock gate in the final databases |
+| `make views views-check` | the hand-off views of both levels in build/views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), and the top's timing model against flat timing of the routed top on port 0 |
+| `make ir-maps power-record RUN=NAME` | pictures of the static drop of each rail at both levels, and a record of the power split, SRAM duty and drop of the last make power and make ir |
+| `make hold-classes` | hold buffers of each finished level by the kind of path that they serve |
 | `make route-recheck` | the detailed router's check on each level's final database, and the kit's deck on windows of the GDS around its markers (a report, outside make signoff) |
 
 The test command is `make ci`.
