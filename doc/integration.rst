@@ -281,7 +281,8 @@ in signoff/pending with the figures of the make signoff at c96c208.
        a late hold fix at the top needs a new route.
    * - router recheck
      - The router's own check of a finished database reports markers that
-       come from its tiling. Sign-off's DRC passes at both levels.
+       come from its tiling, and none stays when checked in a window of its
+       own. Sign-off's DRC passes at both levels.
    * - surviving mutants
      - Six mutants survive the testbenches at the two levels, each shown by
        the RTL to change no output. Both levels meet their mutant limits.

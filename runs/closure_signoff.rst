@@ -194,9 +194,12 @@ The open lines and every own script's result were those of the first run.
 The sign-off logs of this judgement are runs/pifo_top_signoff_c96c208.txt and
 runs/pifo_partition_signoff_c96c208.txt.
 
-Not run
--------
+Router recheck
+--------------
 
-make route-recheck was not run on these databases. A whole-die check of the
-partition had reached 28.7 GB beside the top's global route when it was
-stopped, to keep the build alive, and the top's had never fitted.
+A whole-die check_drc of the partition reached 28.7 GB beside the top's
+global route and was stopped to keep the build alive. make route-recheck now
+checks the die in tiles of 50 um. On these layouts the tiles gave 453
+markers in the partition and 312 at the top, and none stayed in a window of
+its own (runs/route_recheck.rst), so the route_recheck row keeps its 'tool:'
+reason with these figures.

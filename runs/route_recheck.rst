@@ -173,3 +173,51 @@ whole-die list stays beside the report (``.die``).
 Not run: detailed routing and check_drc in one session compared with the same
 check after write_db and read_db, a whole-die check in a single window, and
 the top level.
+
+Tiled recheck on the layouts of c96c208
+---------------------------------------
+
+A whole-die check_drc of the c96c208 partition had passed 28.7 GB beside the
+top's global route when it was stopped, and the top's had never fitted. The
+first pass of checks/route_recheck.tcl therefore checks the die in tiles of
+50 um that overlap by 1 um, and every marker is checked again in a window of
+its own as before. It ran on the final databases of the make signoff at
+c96c208 (runs/closure_signoff.rst) with 2 and 4 router threads, at about
+10 GB::
+
+    route recheck: 453 markers in 6 tiles, 453 windows, 0 kept
+    route recheck: 312 markers in 72 tiles, 312 windows, 0 kept
+
+.. list-table:: Tile markers by type, none kept in its own window
+   :header-rows: 1
+
+   * - Type
+     - pifo_partition
+     - pifo_top
+   * - Lef58EolKeepOut
+     - 293
+     - 216
+   * - Metal Spacing
+     - 67
+     - 54
+   * - Corner Spacing
+     - 40
+     - 22
+   * - Lef58SpacingEndOfLine
+     - 30
+     - 18
+   * - Min Width
+     - 23
+     - 2
+
+The partition took 22 minutes and the top 58, most of it in the windows,
+each of which reads the design into the router again. The kit's deck then
+had no marker to look at. On a copy of the partition's database with an M2
+wire drawn 9 nm from a routed one (net drawn_spacing_error at y = 63.522 um,
+x = 78.827 to 80.239), the tiled check kept the drawn wire's five markers
+and nothing else::
+
+    route recheck: 458 markers in 6 tiles, 458 windows, 5 kept
+    violation type: Metal Spacing
+        srcs: net:_00000_ net:drawn_spacing_error
+        bbox = (78.8180, 63.5040) - (80.2480, 63.5130) on Layer M2

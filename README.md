@@ -27,8 +27,8 @@ insertion to the latest register against about 600, 188.7 ps of register
 skew at SS against 60, and 4,642 hold buffers against about 1,500.
 
 The figures below come from `make signoff` on commit `c96c208` in a clean
-clone with an empty build folder (runs/closure_signoff.rst), whose flow is
-that of this release. That run's top verdict was SIGNOFF FAIL only because
+clone with an empty build folder (runs/closure_signoff.rst). The RTL, flow
+and constraints have not changed since. That run's top verdict was SIGNOFF FAIL only because
 two pending rows (drc, levels) described an older build. With the pending
 list corrected (commit `1870d60`), the same layouts were judged again by
 `make signoff` in that build folder, every stage reused: pifo_partition
@@ -36,7 +36,9 @@ SIGNOFF PASS (28 checks), pifo_top SIGNOFF OPEN (27 passed, open slack and
 clocks). Every own script passed in both runs
 (runs/make_signoff_summary_c96c208.txt). Every open item stands in
 signoff/pending with its figure and cause, and doc/integration.rst lists
-them in plain words.
+them in plain words. Release 1.0 is not tagged yet. It waits for a make
+signoff from an empty build folder on a commit that carries this pending
+list, followed by make views.
 
 The RTL is frozen at commit `a4293c1`, and with it the outline of 880.20 x
 176.04 um (154,950 um2).
@@ -65,7 +67,7 @@ The RTL is frozen at commit `a4293c1`, and with it the outline of 880.20 x
 | static IR drop at 1.25 x full load, top / partition | 2.0% / 0.4% | 1.63% (VSS) and 1.56% (VDD) from the 70 bumps / 0.395% (VSS) | signoff ir, make ir |
 | scan chains shift, SRAMs held off in shift | every chain | 76 chains (80 to 327 flops), 16 per partition (197 to 201), no SRAM enable while shifting | make scan-shift |
 | no unknown control output after reset (four-state) | none | none in 2,423 cycles | make four-state |
-| DRC / LVS | no class beyond a stock block's | pass at both levels | signoff drc, lvs |
+| DRC / LVS | no class beyond a stock block's | pass at both levels; router recheck: no marker kept (453 and 312 tile markers) | signoff drc, lvs; make route-recheck |
 | top timing model against flat timing, port 0 | within 5 ps | 2.36 ps at worst (36 arcs, SS, TT and FF) | make views-check |
 
 Capacity is 320 descriptors per port (8 per sublist, 40 sublists), and
@@ -74,7 +76,8 @@ and are listed as open deviations in doc/design_review.rst. The router's own
 check of a finished database reports markers that come from its tiling
 (runs/route_recheck.rst). make route-recheck now checks the die in tiles of
 50 um and keeps a marker only if it stays in a window of its own. On the
-partition of the c96c208 run it found 453 markers in its tiles and kept none.
+layouts of the c96c208 run it found 453 markers in the partition's tiles and
+312 in the top's, and kept none.
 
 ## Documents
 
@@ -110,7 +113,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, read where it lies.
 | `make views views-check` | the hand-off views of both levels in build/views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), and the top's timing model against flat timing of the routed top on port 0 |
 | `make ir-maps power-record RUN=NAME` | pictures of the static drop of each rail at both levels, and a record of the power split, SRAM duty and drop of the last make power and make ir |
 | `make hold-classes` | hold buffers of each finished level by the kind of path that they serve |
-| `make route-recheck` | the detailed router's check on each level's final database, and the kit's deck on windows of the GDS around its markers (a report, outside make signoff) |
+| `make route-recheck` | the detailed router's check on each level's final database in tiles of 50 um, each marker checked again in a window of its own, and the kit's deck on windows of the GDS around the markers that stay (a report, outside make signoff) |
 
 The test command is `make ci`.
 
