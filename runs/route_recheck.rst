@@ -170,9 +170,9 @@ so the flow is unchanged. checks/route_recheck.tcl now checks each whole-die
 marker again in a window of its own and keeps only those that stay. The
 whole-die list stays beside the report (``.die``).
 
-Not run: detailed routing and check_drc in one session compared with the same
-check after write_db and read_db, a whole-die check in a single window, and
-the top level.
+Not run in this comparison: detailed routing and check_drc in one session
+against the same check after write_db and read_db (made later, see Recheck in
+the routing session and after read_db), a whole-die check, and the top level.
 
 Tiled recheck on the layouts of c96c208
 ---------------------------------------
@@ -221,3 +221,110 @@ and nothing else::
     violation type: Metal Spacing
         srcs: net:_00000_ net:drawn_spacing_error
         bbox = (78.8180, 63.5040) - (80.2480, 63.5130) on Layer M2
+
+Recheck in the routing session and after read_db
+------------------------------------------------
+
+The partition was routed again from the global_route.odb of the make signoff
+at c96c208 (runs/closure_signoff.rst) in one OpenROAD session, with the commands
+and settings of flow/detail_route.tcl: signal layers M2 to M6, clock layers
+M4 to M6, V1 spacing 0.027 um while routing and the kit's 0.018 um set back
+afterwards, at most 30 iterations, 4 threads. The router ended as before::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 02:31:59, elapsed time = 00:39:45, memory = 8500.43 (MB), peak = 10444.78 (MB)
+
+In the same session, before write_db, the die was checked in the 50 um tiles
+of checks/route_recheck.tcl, with the same box arithmetic. The check worked
+on the router's design in memory. The session log has only the one
+``[INFO DRT-0150] Reading design.`` line from before routing, while the
+read-back sessions print it again. The database was then written, read back
+in a new session and checked in the same tiles. The routed.odb of the c96c208
+run was checked in the same way.
+
+The three reports are identical byte for byte. Each holds 451 markers, which
+are 432 different markers at 341 positions once the repeats from the 1 um
+tile overlaps are removed. The two routings are also identical. write_def of
+the read-back database and of the c96c208 routed.odb gave the same DEF file,
+and the iteration counts and wire lengths in the two router logs match line
+for line, although the c96c208 run routed with 8 threads.
+
+.. list-table:: check_drc markers on the partition's routed database, duplicates removed
+   :header-rows: 1
+
+   * - Type
+     - Same session, 50 um tiles
+     - Read back, 50 um tiles
+     - c96c208 run, 50 um tiles
+     - Read back, whole die
+   * - Lef58EolKeepOut
+     - 276
+     - 276
+     - 276
+     - 276
+   * - Metal Spacing
+     - 62
+     - 62
+     - 62
+     - 62
+   * - Corner Spacing
+     - 41
+     - 41
+     - 41
+     - 42
+   * - Lef58SpacingEndOfLine
+     - 29
+     - 29
+     - 29
+     - 29
+   * - Min Width
+     - 24
+     - 24
+     - 24
+     - 24
+   * - Total
+     - 432
+     - 432
+     - 432
+     - 433
+
+By layer the tiled lists hold 145 markers on M2, 267 on M3, 18 on M4 and 2 on
+M5, and none on a cut layer. The V1 spacing therefore plays no part in the
+comparison, although the router may still have held 0.027 um when the
+same-session check ran.
+
+The whole-die check was meant to follow write_db in the routing session, but
+the session found only 13 GB available at that point and skipped it. It was
+run instead as a single ``drt::check_drc`` without ``-box`` on the read-back
+database, where it peaked at 28.6 GB resident and took 1 min 50 s. It found the
+432 markers of the tiles and one more::
+
+    violation type: Corner Spacing
+        srcs: net:_01492_ net:_07838_
+        bbox = (47.8620, 40.8290) - (47.8800, 40.8430) on Layer M3
+
+A whole-die call does not check the die in one piece. ``check_drc`` always
+splits the die into its own tiles of 7 x 7 routing cells (3.99 um), and
+``-box`` only selects the tiles and filters the markers that are reported
+(getDRCMarkers in src/drt/src/TritonRoute.cpp of OpenROAD). The extra marker
+comes from the tile that starts at x = 51.87 um and loads shapes down to about
+47.87 um. That tile lies outside the first 50 um window, which ends at 51 um,
+and the second window starts at 49 um, beyond the marker. The marker therefore
+sits on the edge of a tile's loading window, 4 um from the tile itself, as
+in the two cases above. Every one of the 433 markers lies within 40 nm of
+every seventh routing-cell line in x or y.
+
+The markers do not come from read_db. They are the same, position by
+position, whether the check runs on the router's own design in memory or on
+the written database read back, and on the flow's own routed.odb. They come
+from the check's tiling. Each router worker keeps only the markers inside
+its own DRC box, which is its routing box grown by 0.5 um (endAddMarkers in
+src/drt/src/dr/FlexDR_end.cpp). check_drc keeps every marker that a tile finds
+anywhere in its loading window and filters only by the requested box, so a
+net cut at the edge of that window is reported. The stand-in check of
+checks/route_recheck.tcl stays as it is.
+
+Not run: the whole-die check in the routing session, the check of each marker
+in a window of its own (the second pass of checks/route_recheck.tcl) on these
+lists, the eco.odb and final.odb of this build, the kit's deck on these
+markers, and the top level.
