@@ -94,6 +94,16 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
+# on the routed top, the router did not clear what it found around reloaded
+# wires, so there every net is routed again from the guides kept in the database
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set nets [$net getName] $net
+    }
+  }
+}
 puts "eco: $changed cells new or changed, $removed removed, [dict size $nets] nets to route again"
 global_route -end_incremental
 

@@ -100,13 +100,15 @@ pifo_partition_GDS := $(CELL_GDS)
 # margins: slew for the flops that drive a whole entry, hold for flat timing
 pifo_partition_ECO_MARGINS := ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
 
-# at the top, the eco stage repairs by threshold-voltage swaps alone, which keep
-# the routing (flow/vt_repair.tcl: setup misses faster up to SLVT, hold misses
-# slower, slew drivers faster, each checked against the other corner). The
-# buffer ECO of eco.tcl does not run there: reloaded in the router, the routed
-# top shows 720 M1 and M2 spacing violations that no iteration removes, with 5
-# new cells as with 207, and one such run stopped on DRT-1231 after 70 minutes.
-pifo_top_ECO_BUFFERS := none
+# at the top, the eco stage repairs by threshold-voltage swaps (flow/vt_repair.tcl:
+# setup misses faster up to SLVT, hold misses slower, slew drivers faster, each
+# checked against the other corner), which keep the routing. With TOP_ECO=buffers
+# the buffer ECO of eco.tcl follows, and every net is then routed again from its
+# guides, because an ECO that kept the other wires ended with 720 M1 and M2
+# spacing violations (runs/top_buffer_eco.rst). Release 1.0 was built without it.
+TOP_ECO ?= swaps
+pifo_top_ECO_BUFFERS := $(if $(filter buffers,$(TOP_ECO)),,none)
+pifo_top_ECO_MARGINS := $(if $(filter buffers,$(TOP_ECO)),ECO_SLEW_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_REROUTE=all)
 pifo_top_VT_REPAIR := VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3 VT_FAST_FLAVOURS="R L SL"
 pifo_top_SWAP_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 pifo_top_SWAP_SLOW := $(SL_SS_LIBERTY)

@@ -427,3 +427,16 @@ the named stage. A dash means the stage was not reached.
      - 0
      - 3,802 (final, own cells)
      - closure_signoff.rst
+
+   * - buffer ECO with every net routed again (TOP_ECO=buffers), on a
+       copy of the c96c208 build
+     - c96c208 layouts
+     - pifo_top
+     - ECO, sign-off checks by --only (drc lost)
+     - +44.6 (sign-off)
+     - 0
+     - +0.4 (SS, sign-off), +0.2 (FF)
+     - 0
+     - 0
+     - \-
+     - top_buffer_eco.rst

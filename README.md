@@ -104,7 +104,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, read where it lies.
 | `make sim` | every bench run on the RTL (Verilator) |
 | `make unit` | the partition unit bench with its directed scenarios |
 | `make place-partition place-top` | synthesis to placement of each level, with reports and pictures in build/flow/ |
-| `make gds-partition gds-top` | each level through clock tree, routing, an ECO round on the routed database, timed on its own extraction (in the partition, buffers and resizing for slew, setup and hold; at the top, swaps that keep the routing: VT flavours, HB2xp67 for BUFx2 on hold misses, wider buffers for slew), fill, extraction and GDS; the partition's views for the top; the top's bump list, checked against its straps and the sign-off feed points |
+| `make gds-partition gds-top` | each level through clock tree, routing, an ECO round on the routed database, timed on its own extraction (in the partition, buffers and resizing for slew, setup and hold; at the top, swaps that keep the routing: VT flavours, HB2xp67 for BUFx2 on hold misses, wider buffers for slew; with `TOP_ECO=buffers` the partition's buffer ECO follows and every net is routed again, runs/top_buffer_eco.rst), fill, extraction and GDS; the partition's views for the top; the top's bump list, checked against its straps and the sign-off feed points |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, and the checks below (hours) |
 | `make scan-shift four-state` | scan shift simulation of every chain in the final netlists; four-state Icarus simulation of the RTL through reset |
 | `make flat-timing clock-metrics design-metrics` | flat timing of both levels' final netlists with each instance's parasitics; insertion delay and skew; utilization, cell classes, SLVT share and cells that drive no load |
