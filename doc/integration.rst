@@ -2,12 +2,42 @@
 Ovenbird-PIFO Integration Notes
 =================================
 
-Ovenbird-PIFO is a hard block of 880.20 x 176.04 um in the ASAP7 PDK, one for
-each 800G port group, so 64 sit on the die. It contains four hardened
-partitions (pifo_partition) and twelve SRAM macros. Its long edges face the
-packet buffer (south) and the egress pipeline (north), and its clocks,
-resets, AXI4-Lite and test pins lie on the west edge. The ports and their
-behaviour are specified in the Interface manual.
+Ovenbird-PIFO is a hard block of 880.20 x 176.04 um in the ASAP7 PDK. The die
+holds 64 of them, one for each 800G port group. Each block contains four
+hardened partitions (pifo_partition) and twelve SRAM macros. Its long edges
+face the packet buffer (south) and the egress pipeline (north). The ports and
+their behaviour are specified in the Interface manual.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Edge
+     - Pins
+     - Placement
+   * - south
+     - in_valid, in_ready, in_desc
+     - Port p lies under its rank-ALU column, between its flow table and
+       its partition.
+   * - north
+     - deq_req_valid, deq_req_ready, deq_ptr_valid, deq_ptr
+     - Port p lies over its partition.
+   * - west
+     - core_clk, axi_clk, core_rst_n, axi_rst_n, axi_* (AXI4-Lite),
+       test_mode, scan_en, scan_in, scan_out
+     - The pins run along the whole edge, beside the control region.
+
+Port 0 is the westmost port on both long edges. The slices lie at a pitch of
+203.97 um east of a control region 60 um wide. The pins are on M4 and M5, and
+their coordinates are given in pifo_top.lef (section Hand-off views).
+
+The block was closed with each input driven by a BUFx2_ASAP7_75t_R and each
+output loaded by 10 fF. The input and output delays that the chip must meet
+are listed in the Interface manual, section Port timing. The chip-level wiring
+to each pin must fit the time left outside the block.
 
 Clocks
 ======
@@ -24,25 +54,100 @@ Clocks
      - core_clk divided by 2 outside the block, rising edges aligned with
        core_clk, arriving 0 to 100 ps after core_clk at every corner
 
-The periods are those of the Specification, section Clocks, resets and
-modes, which also gives the shift-mode clocks. The two clocks are timed
-together as synchronous clocks, and the hand-off between them has no
-synchronizer. The block is closed with the axi_clk window as inter-clock
-uncertainty in every mode, so a lag outside it breaks hold at FF or setup on
-the crossing paths. Nothing in the block is asynchronous.
+The periods are those of the Specification, section Clocks, resets and modes,
+which also gives the clocks of shift mode. The two clocks are timed together
+as synchronous clocks, and the hand-off between them has no synchronizer.
+Nothing in the block is asynchronous.
+
+Every mode was closed with the axi_clk window as inter-clock uncertainty. A lag
+outside the window therefore breaks hold at FF or setup on the crossing paths.
 
 Resets
 ======
 
-core_rst_n and axi_rst_n are synchronous and active low, each sampled on its
-own clock, and both clocks must run while a reset is low. At power-up both
-must be asserted, because the AXI slave resets only with axi_rst_n and the
-core only with core_rst_n. The testbench holds both low for 24 core_clk
-cycles and releases axi_rst_n first, then core_rst_n. Later, either can be
-asserted alone. The Interface manual, section Resets, gives the minimum pulse
-widths and the outcome of each. After a core reset the block rewrites its
-flow tables before the AXI slave accepts an access (Interface manual,
-section Core reset), and the ports stay closed until software enables them.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Sampled on
+     - Logic reset
+   * - core_rst_n
+     - core_clk
+     - the core
+   * - axi_rst_n
+     - axi_clk
+     - the AXI slave
+
+Both resets are synchronous and active low. Both clocks must run while a reset
+is low. At power-up both resets must be asserted, because neither one resets
+the logic of the other. The testbench holds both low for 24 core_clk cycles
+and then releases axi_rst_n first and core_rst_n second. Later, either reset
+can be asserted alone.
+
+The minimum pulse widths and the outcome of each reset are given in the
+Interface manual, section Resets. After a core reset the block rewrites its
+flow tables before the AXI slave accepts an access (Interface manual, section
+Core reset). The ports stay closed until software enables them.
+
+Power
+=====
+
+The block has one supply pair (VDD and VSS) and takes M8 and M9 for power
+only. Bumps lie on a 50 um grid over the whole block, in rows that alternate
+between VDD and VSS, with two rows of each rail across the block height. M9
+and M8 straps run under the bump rows, and M7 straps cover the block.
+
+.. list-table:: Bumps
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rail
+     - Bumps
+   * - VDD
+     - 34
+   * - VSS
+     - 36
+
+The bump coordinates are written by flow/bumps.py and listed as power.sources
+in signoff/pifo_top.toml.
+
+.. list-table:: Power at SS, 100 C, with macros (estimates, runs/power_ir.rst)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Workload
+     - Power (mW)
+   * - full load
+     - 54.33
+   * - one port
+     - 17.24
+   * - idle
+     - 4.98
+
+The block limit of 3% static IR drop at 1.25 x full load is 2.4% at full
+load, because the drop scales with power. The specification gives 2.0% of it
+to the top and 0.4% to the partition, and sign-off judges each level at full
+load. The drops below were measured at 1.25 x full load and still lie within
+those shares.
+
+.. list-table:: Static IR drop at 1.25 x full load
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Level
+     - Share of 0.63 V
+     - Measured (VSS)
+   * - pifo_top
+     - 2.0%
+     - 1.63%
+   * - pifo_partition
+     - 0.4%
+     - 0.395%
+
+The IR budget covers the drop from the bump to the cell, and the block's two
+shares take all of it. The drop in the package and in the bumps themselves must therefore
+come out of the chip budget. The chip must feed every bump in pifo_top.lef.
 
 Test
 ====
@@ -60,7 +165,7 @@ Test
      - 1 in shift, 0 otherwise. The SRAM wrappers hold chip enable and
        write enable low while it is 1.
    * - scan_in[75:0], scan_out[75:0]
-     - 76 scan chains, listed below
+     - 76 scan chains (table Scan chains)
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -74,7 +179,7 @@ Test
    * - [16p+15:16p], p = 0 to 3
      - core_clk
      - partition p
-     - 201, bit 16p+15 197
+     - 201 (197 on bit 16p+15)
      - inverted
    * - [72:64]
      - core_clk
@@ -97,73 +202,16 @@ Test
      - 80
      - true
 
-The lengths are those of the final netlists (make scan-shift, which shifts
+The chain lengths are those of the final netlists. make scan-shift shifts
 every chain through the routed netlists at 100 MHz and checks that no SRAM
-enable rises meanwhile). A pattern needs 327 shift cycles. Each chain holds
-flops of one clock domain. The scan flop (SDFHx1) has only an inverted output,
-so the data alternate in polarity along a chain, and a chain of odd length
-inverts. In test mode each SRAM wrapper passes its write data to its read
-data.
+enable rises meanwhile. A pattern needs 327 shift cycles, and each chain holds
+flops of one clock domain.
 
-Pins
-====
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 50 36
-
-   * - Edge
-     - Pins
-     - Placement
-   * - south
-     - in_valid, in_ready, in_desc
-     - port p under its rank-ALU column, between its flow table and its
-       partition, port 0 westmost
-   * - north
-     - deq_req_valid, deq_req_ready, deq_ptr_valid, deq_ptr
-     - port p over its partition, port 0 westmost
-   * - west
-     - core_clk, axi_clk, core_rst_n, axi_rst_n, axi_*, test_mode,
-       scan_en, scan_in, scan_out
-     - along the whole west edge, beside the control region
-   * - all
-     - pin coordinates
-     - in pifo_top.lef (Hand-off views)
-
-The pins are on M4 and M5. Slices lie at a pitch of 203.97 um east of a
-control region 60 um wide. The block was closed with each input driven by a
-BUFx2_ASAP7_75t_R and each output loaded by 10 fF. The input and output
-delays that the chip must meet are listed in the Interface manual, section
-Port timing. The chip-level wiring to each pin must fit the time left outside
-the block.
-
-Power
-=====
-
-The block has one supply pair (VDD and VSS). Bumps lie on a 50 um grid over
-the whole block, in rows that alternate between VDD and VSS, with two rows of
-each rail across the 176 um height. M9 and M8 straps run under the bump
-rows, and M7 straps cover the block. The block takes M8 and M9 for power
-only.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Item
-     - Value
-   * - bump coordinates
-     - 34 VDD and 36 VSS bumps, listed as power.sources in
-       signoff/pifo_top.toml and written by flow/bumps.py
-   * - power at full load, idle and one port (SS, 100 C)
-     - 54.33, 4.98 and 17.24 mW with macros, estimates (runs/power_ir.rst)
-   * - static IR drop inside the block, 1.25 x full load
-     - 2.0% of 0.63 V in the top and 0.4% in a partition, within the
-       block's 3%; measured 1.63% and 0.395% (VSS), 2.02% added
-
-The IR budget covers the drop from the bump to the cell, and the block uses
-all of it. The drop in the package and the bumps themselves must come out of
-the chip's own budget, and the chip must feed every bump of the block's LEF.
+The scan flop (SDFHx1) has only an inverted output. The data therefore
+alternate in polarity along a chain, and a chain of odd length inverts. In
+test mode each SRAM wrapper loads its read register with its write data, so
+the logic ahead of each macro is observable. The macro outputs feed the logic
+behind them as in functional mode.
 
 Hand-off views
 ==============
@@ -183,8 +231,8 @@ databases. Each file is named by its level and by its corner or mode.
      - pifo_top.gds, with the four partitions merged in
    * - LEF
      - pifo_partition.lef, the abstract that the top is built with
-     - pifo_top.lef: signal pins, obstructions on M1 to M9 over the whole
-       outline, and VDD and VSS pins on M9 at the 70 bumps
+     - pifo_top.lef, with signal pins, obstructions on M1 to M9 over the
+       whole outline, and VDD and VSS pins on M9 at every bump
    * - Liberty
      - pifo_partition_ss.lib, _tt.lib, _ff.lib
      - pifo_top_ss.lib, _tt.lib, _ff.lib (timing models)
@@ -200,49 +248,61 @@ databases. Each file is named by its level and by its corner or mode.
      - pifo_top_func.sdc, _shift.sdc, _capture.sdc
 
 The timing models are written one corner per session from the routed netlist
-and its extraction, with the functional constraints less set_driving_cell and
-set_load, because the model counts a port's driver and load into every arc
-and the chip adds its own. Clock-to-output arcs carry a max table only, so a
-hold check at the chip on the block's outputs uses the max delay. Input
-constraints count from the clock pin and include the block's insertion delay.
+and its extraction. They use the functional constraints less set_driving_cell
+and set_load, because the model counts a port's driver and load into every
+arc and the chip adds its own. Clock-to-output arcs carry a max table only,
+so a hold check at the chip on the block outputs uses the max delay.
+Input constraints count from the clock pin and include the insertion delay of
+the block.
+
 make views-check compares the top's model with flat timing of the routed top
-on the inputs and outputs of port 0 and fails beyond 5 ps (2.36 ps at worst
-in the make signoff at c96c208, runs/closure_signoff.rst). The SDC views are
-the files that sign-off reads, and they call at_mean_arrival from the signoff
-tool's sdc.tcl. The kit has one extraction rule set, so the three SPEF files
-of a level differ only in their headers.
+on the inputs and outputs of port 0. It fails beyond 5 ps. The worst
+difference in the make signoff at c96c208 was 2.36 ps
+(runs/closure_signoff.rst).
+
+The SDC views are the files that sign-off reads, and they call at_mean_arrival
+from sdc.tcl of the signoff tool. The kit has one extraction rule set, and the
+three SPEF files of a level differ only in their headers.
 
 Memories
 ========
 
-The block holds twelve fakeram macros of the ASAP7 platform, one
-fakeram7_2048x39 in each slice and two fakeram7_64x256 in each partition. They
-are placeholders with a footprint, pins and blockages (LEF) and a
-typical-corner Liberty view only. They have no layout, no transistor netlist
-and no slow or fast view, so both GDS files hold them as empty cells, and the
-block's simulation models of them are behavioural (tb/models). A production
-memory must keep the pins, footprint and orientation of its placeholder, and
-the block must then be timed again at every corner with the memory's own
-views.
+Each slice holds one fakeram7_2048x39 and each partition two fakeram7_64x256.
+These fakeram macros of the ASAP7 platform are placeholders with a footprint,
+pins and blockages (LEF) and a typical-corner Liberty view only. They have no
+layout, no transistor netlist and no slow or fast view. Both GDS files hold
+them as empty cells, and the simulation models of them in tb/models are
+behavioural.
+
+A production memory must keep the pins, footprint and orientation of its
+placeholder. The block must then be timed again at every corner with the
+views of that memory.
 
 Estimates
 =========
 
-The following figures rest on models without characterised data and are
-estimates:
+Figures that rest on models without characterised data are estimates.
 
-- SRAM timing: the fakeram views have a typical corner only and are derated
-  by 10% at every corner (240 ps clock to read data, 55 ps setup and hold),
-- SRAM power: 2.0 mW per fakeram7_64x256 and 3.5 mW per fakeram7_2048x39 at
-  full enable, scaled by the measured enable duty,
-- static IR drop, since it rests on the power that includes the SRAM
-  estimate.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Figure
+     - Basis
+   * - SRAM timing
+     - the typical-only fakeram views (section Memories), derated by 10% at
+       every corner (240 ps clock to read data, 55 ps setup and hold)
+   * - SRAM power
+     - 2.0 mW per fakeram7_64x256 and 3.5 mW per fakeram7_2048x39 at full
+       enable, scaled by the measured enable duty
+   * - static IR drop
+     - the power of section Power, which includes the SRAM power estimate
 
 Open items
 ==========
 
-The partition is signed off. The top is not, and the items below stand open
-in signoff/pending with the figures of the make signoff at c96c208.
+The partition is signed off and the top is not. Each item in the table stands
+open in signoff/pending, with the figures of the make signoff at c96c208.
 
 .. list-table::
    :header-rows: 1
@@ -257,32 +317,34 @@ in signoff/pending with the figures of the make signoff at c96c208.
        Interface manual, section Port timing.
    * - north port-register skew
      - 22 of the 257 port registers on the north edge are clocked up to
-       78.9 ps after the block's clock mean at SS, against 56 ps. Their
-       outputs still meet the budgets of the Interface manual in sign-off,
-       and the top's timing model includes the delay.
+       78.9 ps after the mean clock arrival of the block at SS, against
+       56 ps. Their outputs still meet the budgets of the Interface manual in
+       sign-off, and the top's timing model includes the delay.
    * - top clock tree
-     - 728.4 ps of insertion delay to the latest register at SS, 188.7 ps of
-       register skew and 4,642 hold buffers, against goals of about 600 ps,
-       60 ps and 1,500. The block meets timing with them. They cost area and
-       clock power.
+     - The tree has 728.4 ps of insertion delay to the latest register at
+       SS, 188.7 ps of register skew and 4,642 hold buffers, against goals
+       of about 600 ps, 60 ps and 1,500. Setup is met with them at every
+       corner, but they cost area and clock power.
    * - size
-     - 131,324 placed cells against about 109,000, from the partitions'
-       size at the lowest allowed sublist count and from the top's hold
-       buffers.
+     - The block has 131,324 placed cells against about 109,000. The excess
+       comes from the partition size at the lowest allowed sublist count and
+       from the hold buffers of the top.
    * - capacity and merges
      - A port guarantees 320 descriptors (8 per sublist), and sparse
        sublists are never merged. The requirements ask for 16 per sublist
        and for merges (Design Review, section Open deviations).
    * - partition clock gating
-     - 82.3% of a partition's flops sit behind a register-group gate, all
-       behind its root gate. The block as a whole gates 98.6%.
+     - All flops of a partition sit behind its root gate, and 82.3% of them
+       also sit behind a register-group gate. The block as a whole gates
+       98.6%.
    * - top ECO
-     - The top's ECO stage changes cell flavours only and adds no buffer, so
-       a late hold fix at the top needs a new route.
+     - The ECO stage of the top changes cell flavours only and adds no
+       buffer. A late hold fix at the top therefore needs a new route.
    * - router recheck
-     - The router's own check of a finished database reports markers that
-       come from its tiling, and none stays when checked in a window of its
-       own. Sign-off's DRC passes at both levels.
+     - The router's check of a finished database reports markers that come
+       from its tiling. None of them stays when checked in a window of its
+       own. Sign-off DRC passes at both levels.
    * - surviving mutants
-     - Six mutants survive the testbenches at the two levels, each shown by
-       the RTL to change no output. Both levels meet their mutant limits.
+     - Six mutants survive the testbenches at the two levels. The RTL shows
+       that none of them changes an output. Both levels meet their mutant
+       limits.
