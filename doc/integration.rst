@@ -257,8 +257,8 @@ the block.
 
 make views-check compares the top's model with flat timing of the routed top
 on the inputs and outputs of port 0. It fails beyond 5 ps. The worst
-difference in the make signoff at c96c208 was 2.36 ps
-(runs/closure_signoff.rst).
+difference on the build of release 1.0 was 2.36 ps
+(runs/release_1_0.rst).
 
 The SDC views are the files that sign-off reads, and they call at_mean_arrival
 from sdc.tcl of the signoff tool. The kit has one extraction rule set, and the
@@ -302,7 +302,7 @@ Open items
 ==========
 
 The partition is signed off and the top is not. Each item in the table stands
-open in signoff/pending, with the figures of the make signoff at c96c208.
+open in signoff/pending, with the figures of the make signoff of release 1.0.
 
 .. list-table::
    :header-rows: 1

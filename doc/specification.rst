@@ -133,8 +133,8 @@ flags and control.
 The top's synthesized logic lies 2% under its estimate. The block as placed
 does not meet the sum of the estimates, because of the partitions' size and
 of the cells that placement and clock building add. The table below counts
-the cells by name in the final netlists of the make signoff at c96c208
-(runs/closure_signoff.rst). The top's hold buffers are the largest
+the cells by name in the final netlists of the make signoff of release 1.0
+(runs/release_1_0.rst). The top's hold buffers are the largest
 difference after the partitions, and the table Top hold buffers gives the
 paths that they serve. Scan shift paths take 2,092 of them. A shift path
 has no logic, so a chain neighbour clocked later than its predecessor by more
@@ -927,7 +927,7 @@ traffic enables none of its three macros.
      - 9.71 mW
      - 33.7%
 
-The measured figures come from make power in the make signoff at c96c208
+The measured figures come from make power in the make signoff of release 1.0
 (runs/power_ir.rst, with the power of each part of the tree and the SRAM
 duty).
 
@@ -1434,11 +1434,12 @@ top's workload run.
      - 2.0% at the top, 0.4% in a partition
      - met (section Power grid and bumps)
 
-The results above come from make signoff at c96c208 in a clean clone with an
-empty build folder (runs/closure_signoff.rst), by the signoff command and the
-make targets that the README lists. The partition is signed off. The top is
-not: judged with the pending list of that run, it is SIGNOFF OPEN on hold at
-SS and on the north port registers' skew, so the design is not signed off.
+The results above come from the make signoff of release 1.0 (commit 5a84482)
+in a clean clone with an empty build folder (runs/release_1_0.rst), by the
+signoff command and the make targets that the README lists. They repeat those
+of the run at c96c208 (runs/closure_signoff.rst) figure for figure. The
+partition is signed off. The top is SIGNOFF OPEN on hold at SS and on the
+north port registers' skew, so the design is not signed off.
 
 The routed top is repaired by cell swaps alone, so that its routing stands.
 Setup misses take a faster threshold-voltage flavour, up to SLVT, and hold

@@ -1,15 +1,17 @@
-Power and IR drop at release candidate c96c208
-==============================================
+Power and IR drop of release 1.0
+================================
 
 This record was written by make power-record (checks/power_record.py) from
-the outputs of make power and make ir in the make signoff run at c96c208 in a
-clean clone (runs/closure_signoff.rst), and the maps by make ir-maps
-(checks/ir_map.py). Only this heading and paragraph were added by hand.
+the outputs of make power and make ir in the make signoff of release 1.0 at
+5a84482 in a clean clone (runs/release_1_0.rst), and the maps by make ir-maps
+(checks/ir_map.py). Every figure and map is the same as in the run at c96c208
+(runs/closure_signoff.rst), whose record this replaces. Only this heading and
+paragraph were added by hand.
 
-Power and static IR drop of make signoff in a clean clone at c96c208, 2026-12-23. Standard-cell
-power comes from the netlist activity of each bench run at SS, 100 C. The static drop is solved on
-the power grid at SS and 0.63 V for the full load power and scaled by 1.25. The power check ended
-with ``CHECK power PASS`` and the drop check with ``CHECK ir PASS``.
+Power and static IR drop of make signoff at 5a84482 in a clean clone. Standard-cell power comes from
+the netlist activity of each bench run at SS, 100 C. The static drop is solved on the power grid at
+SS and 0.63 V for the full load power and scaled by 1.25. The power check ended with ``CHECK power
+PASS`` and the drop check with ``CHECK ir PASS``.
 
 .. list-table:: Power at SS, 100 C (mW)
    :header-rows: 1

@@ -440,3 +440,27 @@ the named stage. A dash means the stage was not reached.
      - 0
      - \-
      - top_buffer_eco.rst
+
+   * - make signoff of release 1.0 in a clean clone, then make views
+     - 5a84482
+     - pifo_partition
+     - GDS, views, sign-off (SIGNOFF PASS)
+     - +10.9 (sign-off)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 3,775 (final, own cells)
+     - release_1_0.rst
+
+   * - same run
+     - 5a84482
+     - pifo_top
+     - GDS, views, sign-off (SIGNOFF OPEN: slack, clocks)
+     - +45.0 (sign-off)
+     - 0
+     - -7.7 (SS, sign-off), +1.0 (FF)
+     - 0
+     - 0
+     - 3,802 (final, own cells)
+     - release_1_0.rst

@@ -83,6 +83,12 @@ check keeps the north port-register miss, which the ECO does not touch.
 
 The drc check on the trial was still running when the session that ran it
 ended, and its result was lost with that machine's build folder.
+The ECO was started again on a copy of the build of release 1.0
+(runs/release_1_0.rst), whose top is the same as at c96c208, beside that
+run's sign-off. It made the same 25 cells both times. At 4 threads the
+router's first iteration ended at the same 5,550 violations, and at 8 threads
+it reached 60% of its first iteration. Both runs were stopped for want of
+memory before the router finished, so no drc verdict exists for this ECO.
 
 Not run on the trial: the whole make signoff, and with it gatesim, equiv, rtl
 and structure on the new netlist, power, IR, the scan shift simulation and

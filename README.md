@@ -26,19 +26,16 @@ worst). The top's clock tree also misses the goals set for it: 728.4 ps of
 insertion to the latest register against about 600, 188.7 ps of register
 skew at SS against 60, and 4,642 hold buffers against about 1,500.
 
-The figures below come from `make signoff` on commit `c96c208` in a clean
-clone with an empty build folder (runs/closure_signoff.rst). The RTL, flow
-and constraints have not changed since. That run's top verdict was SIGNOFF FAIL only because
-two pending rows (drc, levels) described an older build. With the pending
-list corrected (commit `1870d60`), the same layouts were judged again by
-`make signoff` in that build folder, every stage reused: pifo_partition
-SIGNOFF PASS (28 checks), pifo_top SIGNOFF OPEN (27 passed, open slack and
-clocks). Every own script passed in both runs
-(runs/make_signoff_summary_c96c208.txt). Every open item stands in
-signoff/pending with its figure and cause, and doc/integration.rst lists
-them in plain words. Release 1.0 is not tagged yet. It waits for a make
-signoff from an empty build folder on a commit that carries this pending
-list, followed by make views.
+This is release 1.0, tag `v1.0` on commit `5a84482`. The figures below come
+from `make signoff` on that commit in a clean clone with an empty build
+folder, followed by `make views` and `make views-check` on its build
+(runs/release_1_0.rst, runs/make_signoff_summary_5a84482.txt). That run gave
+pifo_partition SIGNOFF PASS (28 checks) and pifo_top SIGNOFF OPEN (27 passed,
+open slack and clocks), and every own script passed. It repeats the run at
+`c96c208` (runs/closure_signoff.rst) figure for figure. Every open item
+stands in signoff/pending with its figure and cause, and doc/integration.rst
+lists them in plain words. The hand-off views are written by `make views`
+into build/views.
 
 The RTL is frozen at commit `a4293c1`, and with it the outline of 880.20 x
 176.04 um (154,950 um2).
@@ -67,17 +64,26 @@ The RTL is frozen at commit `a4293c1`, and with it the outline of 880.20 x
 | static IR drop at 1.25 x full load, top / partition | 2.0% / 0.4% | 1.63% (VSS) and 1.56% (VDD) from the 70 bumps / 0.395% (VSS) | signoff ir, make ir |
 | scan chains shift, SRAMs held off in shift | every chain | 76 chains (80 to 327 flops), 16 per partition (197 to 201), no SRAM enable while shifting | make scan-shift |
 | no unknown control output after reset (four-state) | none | none in 2,423 cycles | make four-state |
-| DRC / LVS | no class beyond a stock block's | pass at both levels; router recheck: no marker kept (453 and 312 tile markers) | signoff drc, lvs; make route-recheck |
+| DRC / LVS | no class beyond a stock block's | pass at both levels; router recheck: no marker kept (453 and 312 tile markers, on the c96c208 layouts) | signoff drc, lvs; make route-recheck |
 | top timing model against flat timing, port 0 | within 5 ps | 2.36 ps at worst (36 arcs, SS, TT and FF) | make views-check |
 
-Capacity is 320 descriptors per port (8 per sublist, 40 sublists), and
-sublists are never merged. Both depart from the requirements' Function section
-and are listed as open deviations in doc/design_review.rst. The router's own
-check of a finished database reports markers that come from its tiling
-(runs/route_recheck.rst). make route-recheck now checks the die in tiles of
-50 um and keeps a marker only if it stays in a window of its own. On the
-layouts of the c96c208 run it found 453 markers in the partition's tiles and
-312 in the top's, and kept none.
+## Open items
+
+Each item stands in signoff/pending under the key below, with its figures and
+cause.
+
+| key | open item |
+|---|---|
+| merges | sparse neighbouring sublists are never merged, against the requirements' Function section (doc/design_review.rst, open deviations) |
+| capacity_per_sublist | a port guarantees 8 descriptors per sublist (320 a port), not 16 |
+| partition_group_gating | 82.3% of a partition's flops sit behind a register-group gate, the rest behind the root gate only |
+| placed_cells | 131,324 placed cells against about 109,000, at the lowest allowed sublist count |
+| top_clock | the top's clock tree misses its insertion, skew and hold-buffer goals (Status above) |
+| pifo_top:slack | hold at SS misses by 7.7 ps behind scan_in[65] |
+| pifo_top:clocks | 22 of the 257 north port registers are clocked more than 56 ps after the mean at SS |
+| top_buffer_eco | the default top ECO repairs by cell swaps only, and `TOP_ECO=buffers` has not been through a make signoff |
+| route_recheck | tool: the detailed router's own recheck reports markers from its tiling, and make route-recheck stands in (runs/route_recheck.rst) |
+| mutant_survivors | six mutants survive, none of which can change an output |
 
 ## Documents
 
