@@ -118,8 +118,10 @@ pifo_partition_ECO_MARGINS := ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MAR
 # checked against the other corner), which keep the routing. With TOP_ECO=buffers
 # the buffer ECO of eco.tcl follows, and every net is then routed again from its
 # guides, because an ECO that kept the other wires ended with 720 M1 and M2
-# spacing violations (runs/top_buffer_eco.rst). Release 1.0 was built without it.
-TOP_ECO ?= swaps
+# spacing violations (runs/top_buffer_eco.rst). Release 1.0 was built without it
+# and missed hold at SS by 7.7 ps behind scan_in[65], which no swap could mend,
+# so the buffer ECO is the default; TOP_ECO=swaps builds as release 1.0 did.
+TOP_ECO ?= buffers
 pifo_top_ECO_BUFFERS := $(if $(filter buffers,$(TOP_ECO)),,none)
 pifo_top_ECO_MARGINS := $(if $(filter buffers,$(TOP_ECO)),ECO_SLEW_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_REROUTE=all)
 pifo_top_VT_REPAIR := VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3 VT_FAST_FLAVOURS="R L SL"

@@ -100,7 +100,7 @@ cause.
 | top_clock | the top's clock tree misses its insertion, skew and hold-buffer goals (Status above) |
 | pifo_top:slack | hold at SS misses by 7.7 ps behind scan_in[65] |
 | pifo_top:clocks | 22 of the 257 north port registers are clocked more than 56 ps after the mean at SS |
-| top_buffer_eco | the default top ECO repairs by cell swaps only, and `TOP_ECO=buffers` has not been through a make signoff |
+| top_buffer_eco | the top's buffer ECO, which routes every net again, is the default since release 1.0 but has not been through a make signoff |
 | route_recheck | tool: the detailed router's own recheck reports markers from its tiling, and make route-recheck stands in (runs/route_recheck.rst) |
 | mutant_survivors | six mutants survive, none of which can change an output |
 
@@ -129,7 +129,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, read where it lies.
 | `make sim` | every bench run on the RTL (Verilator) |
 | `make unit` | the partition unit bench with its directed scenarios |
 | `make place-partition place-top` | synthesis to placement of each level, with reports and pictures in build/flow/ |
-| `make gds-partition gds-top` | each level through clock tree, routing, an ECO round on the routed database, timed on its own extraction (in the partition, buffers and resizing for slew, setup and hold; at the top, swaps that keep the routing: VT flavours, HB2xp67 for BUFx2 on hold misses, wider buffers for slew; with `TOP_ECO=buffers` the partition's buffer ECO follows and every net is routed again, runs/top_buffer_eco.rst), fill, extraction and GDS; the partition's views for the top; the top's bump list, checked against its straps and the sign-off feed points; with `TOP_CLOCK=tree` the top's clock is a spine and balanced tree in place of the trunk (runs/top_clock_spine.rst) |
+| `make gds-partition gds-top` | each level through clock tree, routing, an ECO round on the routed database, timed on its own extraction (in the partition, buffers and resizing for slew, setup and hold; at the top, swaps that keep the routing: VT flavours, HB2xp67 for BUFx2 on hold misses, wider buffers for slew, then the partition's buffer ECO, after which every net is routed again, runs/top_buffer_eco.rst; `TOP_ECO=swaps` stops after the swaps, as release 1.0 did), fill, extraction and GDS; the partition's views for the top; the top's bump list, checked against its straps and the sign-off feed points; with `TOP_CLOCK=tree` the top's clock is a spine and balanced tree in place of the trunk (runs/top_clock_spine.rst) |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, and the checks below (hours) |
 | `make scan-shift four-state` | scan shift simulation of every chain in the final netlists; four-state Icarus simulation of the RTL through reset |
 | `make flat-timing clock-metrics design-metrics` | flat timing of both levels' final netlists with each instance's parasitics; insertion delay and skew; utilization, cell classes, SLVT share and cells that drive no load |
