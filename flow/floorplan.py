@@ -97,8 +97,11 @@ if settings["design"] == "pifo_partition":
     datapath_left = microns(west.getBBox().xMax()) + keepout
     datapath_right = microns(east.getBBox().xMin()) - keepout
     constrain_pins(ports(pins["south"]), "bottom", datapath_left, datapath_right)
-    constrain_pins(ports(pins["north"]), "top", datapath_left, datapath_right)
     constrain_pins(ports(pins["west"]), "left", core_bottom + macro_height + halo, core_top)
+
+    # dequeue pins at the west corner of the north edge, nearest the top's port
+    # registers in the column beside the partition
+    constrain_pins(ports(pins["north"]), "top", core_left, core_left + settings["dequeue_pin_span_um"])
 
 elif settings["design"] == "pifo_top":
     flow_tables = {slice_of(i): i for i in macros_of(settings["flow_table_macros"]["master"])}
