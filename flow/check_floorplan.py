@@ -1,5 +1,6 @@
 import fnmatch
 import os
+import re
 import sys
 import tomllib
 
@@ -84,6 +85,92 @@ for bterm in block.getBTerms():
         wrong.append(f"{name} on {side_of(boxes[0])}")
 check(not unplaced, "every signal pin placed" + (f" ({', '.join(unplaced[:5])} not)" if unplaced else ""))
 check(not wrong, "signal pins on their interface's edge" + (f" ({', '.join(wrong[:5])})" if wrong else ""))
+
+# dequeue pins, the top's dequeue registers and the strips north of the partitions
+span = int(round(settings.get("dequeue_pin_span_um", 0) * unit))
+
+
+def pin_within(bterm, low, high):
+    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+    return bool(boxes) and low <= (boxes[0].xMin() + boxes[0].xMax()) // 2 <= high
+
+
+def slice_of(inst):
+    return int(re.search(r"gen_port\W*(\d+)", inst.getName()).group(1))
+
+
+def port_bits(bus, width, port):
+    bits = [bterm for bterm in block.getBTerms() if bterm.getName().startswith(bus + "[")]
+    return [bterm for bterm in bits if int(bterm.getName()[len(bus) + 1:-1]) // width == port]
+
+
+def is_flop(inst):
+    master = inst.getMaster()
+    return master.isSequential() and not master.getName().startswith("ICG")
+
+
+def dequeue_registers(bterm):
+    # the flops that a port reaches: an output back through its buffers, an input forward through logic
+    output = bterm.getIoType() == "OUTPUT"
+    found = set()
+    seen = set()
+    nets = [bterm.getNet()]
+    while nets:
+        net = nets.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal() != output:
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().isBlock() or inst.getMaster().getName().startswith("ICG"):
+                continue
+            if is_flop(inst):
+                found.add(inst.getName())
+                continue
+            nets.extend(term.getNet() for term in inst.getITerms()
+                        if (term.isInputSignal() if output else term.isOutputSignal()) and term.getNet() is not None)
+    return [block.findInst(name) for name in sorted(found)]
+
+
+def inside(box, area):
+    return area.xMin() <= box.xMin() and box.xMax() <= area.xMax() and area.yMin() <= box.yMin() and box.yMax() <= area.yMax()
+
+
+if span and settings["design"] == "pifo_partition":
+    north = [bterm for bterm in block.getBTerms()
+             if any(fnmatch.fnmatchcase(bterm.getName(), pattern) for pattern in settings["pins"]["north"])]
+    away = [bterm.getName() for bterm in north if not pin_within(bterm, core.xMin(), core.xMin() + span)]
+    check(north and not away, f"{len(north)} dequeue pins within {settings['dequeue_pin_span_um']} um of the west core edge"
+          + (f" ({len(away)} not, e.g. {away[0]})" if away else ""))
+
+if span and settings["design"] == "pifo_top":
+    tables = {slice_of(inst): inst for inst in macros
+              if inst.getMaster().getName() == settings["flow_table_macros"]["master"]}
+    partitions = {slice_of(inst): inst for inst in macros
+                  if inst.getMaster().getName() == settings["partitions"]["master"]}
+    for port in sorted(partitions):
+        box = partitions[port].getBBox()
+        pins = (port_bits("deq_req_valid", 1, port) + port_bits("deq_req_ready", 1, port)
+                + port_bits("deq_ptr_valid", 1, port) + port_bits("deq_ptr", 16, port))
+        away = [bterm.getName() for bterm in pins if not pin_within(bterm, box.xMin() - span, box.xMin())]
+        check(len(pins) == 19 and not away,
+              f"slice {port}: {len(pins)} dequeue pins within {settings['dequeue_pin_span_um']} um west of its partition"
+              + (f" ({len(away)} not, e.g. {away[0]})" if away else ""))
+
+        column = odb.Rect(tables[port].getBBox().xMax(), box.yMin(), box.xMin(), core.yMax())
+        registers = {inst.getName(): inst for bterm in pins for inst in dequeue_registers(bterm)}
+        outside = [name for name, inst in sorted(registers.items()) if not inside(inst.getBBox(), column)]
+        check(registers and not outside,
+              f"slice {port}: {len(registers)} dequeue port registers in the column west of its partition"
+              + (f" ({len(outside)} not, e.g. {outside[0]})" if outside else ""))
+
+        strip = odb.Rect(box.xMin(), box.yMax(), box.xMax(), core.yMax())
+        intruders = [inst.getName() for inst in cells if overlaps(inst.getBBox(), strip)]
+        rows = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), strip)]
+        detail = f" ({len(intruders)} cells, {len(rows)} rows)" if intruders or rows else ""
+        check(not intruders and not rows, f"slice {port}: no cell and no row north of its partition" + detail)
 
 # routing layers: signal pins within the routing range, supply pins and straps up to their layer
 layers = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
