@@ -4,6 +4,7 @@ import os
 import re
 import tomllib
 
+import odb
 from openroad import Design, Tech
 
 level_dir = os.environ["LEVEL_DIR"]
@@ -71,6 +72,38 @@ def constrain_pins(names, edge, low, high):
         f"set_io_pin_constraint -group -order -region {edge}:{low:.3f}-{high:.3f} -pin_names {{{' '.join(names)}}}")
 
 
+def place_north_pins(names, east):
+    layer = block.getTech().findLayer(settings["pin_layers"][1])
+    origin, _, step = block.findTrackGrid(layer).getGridPatternX(0)
+    length = -(-int(layer.getArea() * unit * unit) // layer.getWidth())
+    last = origin + (east - origin) // step * step - step
+    y = microns(block.getDieArea().yMax() - length / 2)
+    for index, name in enumerate(reversed(names)):
+        x = microns(last - 2 * step * index)
+        design.evalTclString(
+            f"place_pin -pin_name {{{name}}} -layer {layer.getName()} -location {{{x:.3f} {y:.3f}}}"
+            f" -pin_size {{{microns(layer.getWidth()):.3f} {microns(length):.3f}}} -force_to_die_boundary")
+
+
+def clear_rows(box):
+    for row in list(block.getRows()):
+        bounds = row.getBBox()
+        if (bounds.xMax() <= box.xMin() or bounds.xMin() >= box.xMax()
+                or bounds.yMax() <= box.yMin() or bounds.yMin() >= box.yMax()):
+            continue
+        site, orient, direction, pitch = row.getSite(), row.getOrient(), row.getDirection(), row.getSpacing()
+        origin_x, origin_y = row.getOrigin()
+        name = row.getName()
+        west_sites = (box.xMin() - origin_x) // pitch
+        east_x = origin_x + -(-(box.xMax() - origin_x) // pitch) * pitch
+        east_sites = (bounds.xMax() - east_x) // pitch
+        odb.dbRow_destroy(row)
+        if west_sites > 0:
+            odb.dbRow_create(block, f"{name}_west", site, origin_x, origin_y, orient, direction, west_sites, pitch)
+        if east_sites > 0:
+            odb.dbRow_create(block, f"{name}_east", site, east_x, origin_y, orient, direction, east_sites, pitch)
+
+
 # outline and rows
 width, height = settings["die_um"]
 margin = settings["core_margin_um"]
@@ -125,10 +158,21 @@ elif settings["design"] == "pifo_top":
         intake = port_bits("in_valid", 1, port) + port_bits("in_ready", 1, port) + port_bits("in_desc", 48, port)
         constrain_pins(intake, "bottom", alu_left, alu_right)
 
+        # Dequeue pins stand at the east end of the column west of the partition,
+        # nearest the partition's own dequeue pins. They are placed one by one,
+        # because the pin placer moved the groups of slices 2 and 3 to the west
+        # end of their region where its sections part.
         box = partitions[port].getBBox()
         dequeue = (port_bits("deq_req_valid", 1, port) + port_bits("deq_req_ready", 1, port)
                    + port_bits("deq_ptr_valid", 1, port) + port_bits("deq_ptr", 16, port))
-        constrain_pins(dequeue, "top", microns(box.xMin()), microns(box.xMax()))
+        place_north_pins(dequeue, box.xMin())
+
+        # The strip north of the partition gets no rows and a hard blockage. The
+        # slice's clock reaches it only around the partition, so registers placed
+        # there arrived up to 79 ps after the mean.
+        strip = odb.Rect(box.xMin(), box.yMax(), box.xMax(), core.yMax())
+        clear_rows(strip)
+        odb.dbBlockage_create(block, strip.xMin(), strip.yMin(), strip.xMax(), strip.yMax())
 
     constrain_pins(ports(pins["west"]), "left", core_bottom, core_top)
 
