@@ -226,7 +226,11 @@ proc move_input {cell net} {
   connect_pin $net $pin
 }
 
-proc pull_in_late {clock late early} {
+proc pull_in_late {clock late early {only {}}} {
+  set candidates [dict create]
+  foreach name $only {
+    dict set candidates $name 1
+  }
   set moves 0
   set tried {}
   for {set round 0} {$round < 40} {incr round} {
@@ -237,6 +241,9 @@ proc pull_in_late {clock late early} {
       lassign $entry name offset
       if {$offset <= $late} {
         break
+      }
+      if {[dict size $candidates] && ![dict exists $candidates [get_full_name [get_cells -of_objects $::register_pin($name)]]]} {
+        continue
       }
       set branch [driver_of $::register_pin($name)]
       if {[is_group_gate $branch]} {
@@ -406,6 +413,11 @@ if {$::env(TOP_CLOCK) eq "tree"} {
   clock_parasitics
   split_leaves 25.0 8.0 20.0
   pull_in_late core_clk 50.0 50.0
+
+  # Port registers must stay within 56 ps of the mean at every corner, and the
+  # north ones came out up to 16 ps later at global route than here, so their
+  # branches move up from 25 ps.
+  pull_in_late core_clk 25.0 40.0 [port_registers]
   push_out_early core_clk 40.0
   clock_parasitics
   set registers [mean_clock_arrival core_clk slow]
