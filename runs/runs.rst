@@ -512,3 +512,39 @@ the named stage. A dash means the stage was not reached.
      - \-
      - \-
      - top_clock_spine.rst
+
+   * - dequeue pins at the partition's west corner (rebuilt from the release synthesis)
+     - d8b4a7f
+     - pifo_partition
+     - final database and timing views, no sign-off
+     - +12.9 (final)
+     - 0
+     - +11.3 (SS), +10.0 (FF), final
+     - 0
+     - 0
+     - 3,778 (final, own cells)
+     - north_ports.rst
+
+   * - dequeue registers in the column west of each partition, strips without rows
+     - 97a0568
+     - pifo_top
+     - global route (16 of 257 port registers over 56 ps at SS, 32 at TT and FF)
+     - +1.3
+     - 0
+     - +9.9 (FF)
+     - 0
+     - \-
+     - not read
+     - north_ports.rst
+
+   * - same, port registers pulled in from 25 ps
+     - ae7f9b0
+     - pifo_top
+     - global route (no port register over 56 ps at SS, 16 at TT and FF)
+     - +2.8
+     - 0
+     - +15.0 (FF)
+     - 0
+     - \-
+     - 3,810 (global route, own cells)
+     - north_ports.rst
