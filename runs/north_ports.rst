@@ -177,6 +177,12 @@ to M7 for 85 um, and the same stage takes 67.7 ps. The pull-in moved slice
 so the group stands further from the mean at FF than at SS. Slice 3's group,
 82 um from its driver, is within the limit with 2 ps to spare at FF (+54.0).
 
+A trial put a BUFx8 halfway up every branch of more than 50 um that fed
+port registers more than 20 ps late at SS (three repeaters, slices 1 to 3).
+At global route it made the groups later, not earlier: 32 port registers
+over 56 ps at SS, TT and FF, slice 2's group at +61.3 ps at SS and +64.9 ps at
+FF, slice 3's at +58.8 and +64.5 ps. It was not kept.
+
 The signoff early run of the top on the global-route database of ae7f9b0
 passed (``SIGNOFF PARTIAL pifo_top (not signed off): 5 passed``), taps
 included, with the strips' rows removed.

@@ -548,3 +548,15 @@ the named stage. A dash means the stage was not reached.
      - \-
      - 3,810 (global route, own cells)
      - north_ports.rst
+
+   * - trial: repeater halfway up far late port branches (not kept)
+     - d5672db + trial
+     - pifo_top
+     - global route (32 of 257 port registers over 56 ps at SS, TT and FF)
+     - +2.7
+     - 0
+     - +15.0 (FF)
+     - 0
+     - \-
+     - not read
+     - north_ports.rst
