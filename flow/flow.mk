@@ -436,6 +436,19 @@ hold-classes:
 	  $(OPENROAD) $(FLOW_DIR)/hold_classes.tcl > $(HOLD_CLASSES_OUT)/pifo_top.log 2>&1
 	@for level in pifo_partition pifo_top; do echo "== $$level"; grep '^hold' $(HOLD_CLASSES_OUT)/$$level.log; done
 
+# where the spread of the top's register clocks comes from, region by region:
+# tap to gate, gate, gate to register, on the placement parasitics of the
+# clock-tree database or, with CLOCK_SPREAD_PARASITICS=global_routing, on a
+# global-route database's own routes
+CLOCK_SPREAD_DB ?= $(TOP_OUT)/cts.odb
+CLOCK_SPREAD_PARASITICS ?= placement
+.PHONY: clock-spread
+clock-spread:
+	@$(pifo_top_BACKEND_ENV) SPREAD_DB=$(CLOCK_SPREAD_DB) SPREAD_PARASITICS=$(CLOCK_SPREAD_PARASITICS) \
+	  SPREAD_TAPS='^core_clk_tap_[0-9]+$$' $(OPENROAD) $(FLOW_DIR)/clock_spread.tcl \
+	  > $(CLOCK_SPREAD_DB:.odb=_spread.log) 2>&1 || { tail -20 $(CLOCK_SPREAD_DB:.odb=_spread.log); exit 1; }
+	@grep -E '^(spread|sinks)' $(CLOCK_SPREAD_DB:.odb=_spread.log)
+
 # the top's clock nets over its macros: the tree to the taps in red, each
 # region's own tree in blue, axi_clk in green
 CLOCK_PICTURE_DB ?= $(TOP_OUT)/final.odb
