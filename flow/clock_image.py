@@ -1,8 +1,9 @@
 import pya
 
-# layers: macros, the clock tree to the taps, each region's own tree, axi_clk
+# layers: macros, the clock tree to the taps, each region's column tree, each
+# region's own tree, axi_clk
 styles = {"macro": (1, "#c0c0c0", 0.0), "local": (2, "#7fb2e0", 0.4), "axi": (3, "#60b060", 0.4),
-          "tree": (4, "#d01010", 1.6)}
+          "column": (5, "#e08a00", 1.0), "tree": (4, "#d01010", 1.6)}
 
 layout = pya.Layout()
 layout.dbu = 0.001

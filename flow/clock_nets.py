@@ -17,6 +17,7 @@ def centre(box):
 
 
 tree = re.compile(r"^core_clk_(spine|branch|path|trunk)_|^core_clk_tap_[0-9]+_delay")
+column = re.compile(r"^core_clk_column_")
 with open(out, "w") as file:
     die = block.getDieArea()
     file.write(f"die {die.xMin() / unit} {die.yMin() / unit} {die.xMax() / unit} {die.yMax() / unit}\n")
@@ -32,6 +33,10 @@ with open(out, "w") as file:
             continue
         owner = driver.getInst().getName()
         kind = "tree" if tree.match(owner) else "local"
+        # a tap whose loads are column buffers starts its region's column tree
+        loads = [load.getInst().getName() for load in net.getITerms() if not load.isOutputSignal()]
+        if column.match(owner) or any(column.match(load) for load in loads):
+            kind = "column"
         if net.getName().startswith("axi_clk") or "axi_clk" in owner:
             kind = "axi"
         x0, y0 = centre(driver.getBBox())

@@ -385,8 +385,10 @@ proc push_out_early {clock early} {
 source $::env(FLOW_DIR)/clone_gates.tcl
 
 # TOP_CLOCK=tree builds the spine and tree of flow/clock_tree.tcl
-# (runs/top_clock_spine.rst), and the default the trunk with delayed taps
-if {$::env(TOP_CLOCK) eq "tree"} {
+# (runs/top_clock_spine.rst), TOP_CLOCK=columns the same with a tree of the
+# flow's own below each tap (runs/top_clock_columns.rst), and the default the
+# trunk with delayed taps
+if {$::env(TOP_CLOCK) in {tree columns}} {
   source $::env(FLOW_DIR)/clock_tree.tcl
 } else {
   source $::env(FLOW_DIR)/clock_trunk.tcl

@@ -149,7 +149,7 @@ proc lay_stages {master name input points blocked} {
   return $input
 }
 
-proc build_tree {clock_port stage_target control_extra} {
+proc build_tree {clock_port stage_target control_extra {place_command {}}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
@@ -205,9 +205,13 @@ proc build_tree {clock_port stage_target control_extra} {
   }
 
   # taps at the centre of each region's sinks, where the tree builder would
-  # move them, or beside the macro that covers that spot
+  # move them, or beside the macro that covers that spot, unless the given
+  # command places them
   set taps {}
-  for {set region 0} {$region < [llength $regions]} {incr region} {
+  if {$place_command ne ""} {
+    set taps [lmap place [{*}$place_command $regions $blocked [list $low $high]] {free_spot {*}$place $blocked}]
+  }
+  for {set region 0} {$region < [llength $regions] && $place_command eq ""} {incr region} {
     set members [lindex $regions $region]
     if {![llength $members]} {
       error "region $region has no clock sinks"
@@ -229,6 +233,15 @@ proc build_tree {clock_port stage_target control_extra} {
   set port_y [expr {double($port_y) / $units}]
   set spine_x [expr {$core_left + 1.0}]
   set centre [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}] $trunk_y]
+
+  # Taps placed by a command end the spine midway between the outermost taps
+  # instead, where the longest path, which every path must match, is
+  # shortest. The slices' taps stand in the west part of each slice, so that
+  # point lies west of the die's centre.
+  if {$place_command ne ""} {
+    set xs [lmap tap $taps {lindex $tap 0}]
+    lset centre 0 [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  }
   set drop [expr {abs($port_y - $trunk_y)}]
   set run [expr {$drop + [lindex $centre 0] - $spine_x}]
   set spine_stages [expr {max(1, int(ceil($run / $stage_target)))}]
@@ -424,7 +437,17 @@ proc trim_taps {taps masters} {
 
 set group_nets [group_registers 24.0 16 ICGx8DC_ASAP7_75t_R]
 set_cts_config -skip_nets $group_nets
-set taps [build_tree core_clk $::env(TREE_STAGE_UM) $::env(TREE_CONTROL_EXTRA)]
+
+# TOP_CLOCK=columns: each region's own tree below its tap, flow/clock_columns.tcl
+set columns [expr {$::env(TOP_CLOCK) eq "columns"}]
+if {$columns} {
+  source $::env(FLOW_DIR)/clock_columns.tcl
+  group_free_registers core_clk 24.0 16 [lindex $::env(COLUMN_GROUP_BUFFERS) end]
+  set taps [build_tree core_clk $::env(TREE_STAGE_UM) $::env(TREE_CONTROL_EXTRA) column_roots]
+  set leaves [build_columns core_clk $taps]
+} else {
+  set taps [build_tree core_clk $::env(TREE_STAGE_UM) $::env(TREE_CONTROL_EXTRA)]
+}
 
 # spine and branches: double spacing on the clock layers. Double width is no
 # legal width in the kit (even multiples of the minimum fail M4.W.3 to
@@ -432,9 +455,20 @@ set taps [build_tree core_clk $::env(TREE_STAGE_UM) $::env(TREE_CONTROL_EXTRA)]
 set block [ord::get_db_block]
 create_ndr -name clock_tree -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set tree_nets 0
+set column_nets {}
+if {$columns} {
+  set leaf_nets [lmap leaf $leaves {lindex $leaf 1}]
+  foreach net [$block getNets] {
+    if {[regexp {^core_clk_column_} [$net getName]] && [$net getName] ni $leaf_nets} {
+      lappend column_nets [$net getName]
+    }
+  }
+  lappend column_nets {*}[lmap tap $taps {lindex $tap 1}]
+}
 foreach net [$block getNets] {
   if {[regexp {^core_clk_(spine|branch|path)_} [$net getName]]
-      || [$net getName] in [lmap tap $taps {[[[$block findInst [lindex $tap 0]] findITerm A] getNet] getName}]} {
+      || [$net getName] in [lmap tap $taps {[[[$block findInst [lindex $tap 0]] findITerm A] getNet] getName}]
+      || [$net getName] in $column_nets} {
     assign_ndr -ndr clock_tree -net [$net getName]
     incr tree_nets
   }
@@ -443,10 +477,11 @@ puts "clock tree nets with double spacing: $tree_nets"
 
 # the tree builder moves each tap to the centre of its sinks, which would
 # lengthen the last stage of the tree unevenly, so the taps go back to their
-# places and their first net belongs to each region's own tree
+# places and their first net belongs to each region's own tree. With columns
+# it grows axi_clk alone, since every core_clk sink already hangs on a leaf.
 set tap_places [lmap tap $taps {[$block findInst [lindex $tap 0]] getLocation}]
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -clk_nets [concat [lmap tap $taps {lindex $tap 1}] axi_clk] \
+  -clk_nets [concat [expr {$columns ? {} : [lmap tap $taps {lindex $tap 1}]}] axi_clk] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 foreach tap $taps place $tap_places {
   [$block findInst [lindex $tap 0]] setLocation {*}$place
@@ -455,7 +490,15 @@ pull_up_macro_gates
 
 set ::clock_tree_built 1
 set internal [view_latency [lsearch -inline $::env(SLOW_LIBERTY) *pifo_partition_ss.lib] core_clk]
-trim_taps $taps $::env(TAP_BUFFERS)
+if {$columns} {
+  clock_parasitics
+  trim_sizes tap [lmap tap $taps {list [lindex $tap 0] $::env(TAP_BUFFERS)}]
+  set leaves [lmap leaf $leaves {expr {[$block findInst [lindex $leaf 0]] eq "NULL" ? [continue] : $leaf}}]
+  trim_sizes leaf [lmap leaf $leaves {list [lindex $leaf 0] $::env(COLUMN_LEAF_BUFFERS)}]
+  trim_sizes "group driver" [group_drivers $::env(COLUMN_GATES) $::env(COLUMN_GROUP_BUFFERS)] $::env(COLUMN_GATE_SLEW)
+} else {
+  trim_taps $taps $::env(TAP_BUFFERS)
+}
 clock_parasitics
 split_leaves 25.0 8.0 20.0
 pull_in_late core_clk 50.0 50.0

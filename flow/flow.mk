@@ -64,7 +64,8 @@ pifo_partition_CLOCK_LAYERS := M4-M6
 pifo_partition_IMAGE_HEIGHT := 1200
 
 pifo_partition_CLOCK_FILES := $(FLOW_DIR)/clone_gates.tcl
-pifo_top_CLOCK_FILES := $(FLOW_DIR)/clone_gates.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/clock_tree.tcl
+pifo_top_CLOCK_FILES := $(FLOW_DIR)/clone_gates.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/clock_tree.tcl \
+  $(FLOW_DIR)/clock_columns.tcl
 # axi_clk registers ahead of core_clk's (ps), against the 0 to 100 ps window at the pins
 pifo_top_AXI_CLOCK_OFFSET := 50
 pifo_top_FLATTEN := 0
@@ -92,9 +93,24 @@ export TRUNK_BUFFER := BUFx24_ASAP7_75t_L
 TOP_CLOCK ?= trunk
 export TOP_CLOCK
 export TREE_STAGE_UM := 80
-export TREE_CONTROL_EXTRA := 2
+export TREE_CONTROL_EXTRA := $(if $(filter columns,$(TOP_CLOCK)),0,2)
 export TAP_BUFFERS := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-pifo_top_CLOCK_SETTINGS := $(TOP_CLOCK) $(if $(filter tree,$(TOP_CLOCK)),$(TREE_STAGE_UM) $(TREE_CONTROL_EXTRA) $(TAP_BUFFERS))
+# TOP_CLOCK=columns keeps the spine and tree to the taps and builds below each
+# tap a binary tree of its own, of one depth in every region, so the control
+# region's path takes no extra stages (flow/clock_columns.tcl,
+# runs/top_clock_columns.rst). A leaf drives its share of the region's
+# sinks, within so many um of its centre where the depth allows. Leaves,
+# register-group gates and the buffers of registers on no gate are then sized
+# from these lists to one arrival, within a register clock slew at SS (ps).
+export COLUMN_LEVELS := 5
+export COLUMN_LEAF_REACH := 20
+export COLUMN_LEAF_BUFFER := BUFx8_ASAP7_75t_L
+export COLUMN_LEAF_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export COLUMN_GATES := ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
+export COLUMN_GROUP_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export COLUMN_GATE_SLEW := 60
+pifo_top_CLOCK_SETTINGS := $(TOP_CLOCK) $(if $(filter tree columns,$(TOP_CLOCK)),$(TREE_STAGE_UM) $(TREE_CONTROL_EXTRA) $(TAP_BUFFERS)) \
+  $(if $(filter columns,$(TOP_CLOCK)),$(COLUMN_LEVELS) $(COLUMN_LEAF_REACH) $(COLUMN_LEAF_BUFFER) $(COLUMN_LEAF_BUFFERS) $(COLUMN_GATES) $(COLUMN_GROUP_BUFFERS) $(COLUMN_GATE_SLEW))
 export HOLD_MARGIN := 12
 export SETUP_REPAIR_TNS := 0
 export MACRO_CLOCK_GATE := ICGx8DC
@@ -450,7 +466,7 @@ clock-spread:
 	@grep -E '^(spread|sinks)' $(CLOCK_SPREAD_DB:.odb=_spread.log)
 
 # the top's clock nets over its macros: the tree to the taps in red, each
-# region's own tree in blue, axi_clk in green
+# region's column tree in orange, each region's own tree in blue, axi_clk in green
 CLOCK_PICTURE_DB ?= $(TOP_OUT)/final.odb
 $(TOP_OUT)/clock_nets.png: $(CLOCK_PICTURE_DB) $(FLOW_DIR)/clock_nets.py $(FLOW_DIR)/clock_image.py
 	@$(OPENROAD_PYTHON) $(FLOW_DIR)/clock_nets.py $< $(TOP_OUT)/clock_nets.tsv > $(TOP_OUT)/clock_nets.log 2>&1 || { tail -20 $(TOP_OUT)/clock_nets.log; exit 1; }
