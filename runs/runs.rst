@@ -512,3 +512,16 @@ the named stage. A dash means the stage was not reached.
      - \-
      - \-
      - top_clock_spine.rst
+
+   * - top clock as column trees below the spine and tree's taps (release
+       placement)
+     - fd4cf3f + TOP_CLOCK=columns
+     - pifo_top
+     - global route
+     - -5.0
+     - -9.4
+     - +10.7 (FF)
+     - 0
+     - \-
+     - \-
+     - top_clock_columns.rst
