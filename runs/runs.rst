@@ -560,3 +560,16 @@ the named stage. A dash means the stage was not reached.
      - \-
      - not read
      - north_ports.rst
+
+   * - top clock as column trees below the spine and tree's taps (release
+       placement)
+     - fd4cf3f + TOP_CLOCK=columns
+     - pifo_top
+     - global route
+     - -5.0
+     - -9.4
+     - +10.7 (FF)
+     - 0
+     - \-
+     - \-
+     - top_clock_columns.rst
