@@ -316,7 +316,7 @@ Open items
 ==========
 
 The partition is signed off and the top is not. Each item in the table stands
-open in signoff/pending, with the figures of the make signoff of release 1.0.
+open in signoff/pending, with the figures of the make signoff at 224784c.
 
 .. list-table::
    :header-rows: 1
@@ -324,23 +324,18 @@ open in signoff/pending, with the figures of the make signoff of release 1.0.
 
    * - Item
      - What it means for the chip
-   * - top hold at SS
-     - Three paths from scan_in[65] into slice 0 miss hold at SS by up to
-       7.7 ps. Until the block is rebuilt, the chip must hold its scan_in
-       inputs at least 8 ps longer than the minimum input delay of the
-       Interface manual, section Port timing.
    * - north port-register skew
      - 22 of the 257 port registers on the north edge are clocked up to
-       78.9 ps after the mean clock arrival of the block at SS, against
+       79.1 ps after the mean clock arrival of the block at SS, against
        56 ps. Their outputs still meet the budgets of the Interface manual in
        sign-off, and the top's timing model includes the delay.
    * - top clock tree
-     - The tree has 728.4 ps of insertion delay to the latest register at
-       SS, 188.7 ps of register skew and 4,642 hold buffers, against goals
+     - The tree has 727.7 ps of insertion delay to the latest register at
+       SS, 187.1 ps of register skew and 4,663 hold buffers, against goals
        of about 600 ps, 60 ps and 1,500. Setup is met with them at every
        corner, but they cost area and clock power.
    * - size
-     - The block has 131,324 placed cells against about 109,000. The excess
+     - The block has 131,349 placed cells against about 109,000. The excess
        comes from the partition size at the lowest allowed sublist count and
        from the hold buffers of the top.
    * - capacity and merges

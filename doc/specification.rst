@@ -133,13 +133,13 @@ flags and control.
 The top's synthesized logic lies 2% under its estimate. The block as placed
 does not meet the sum of the estimates, because of the partitions' size and
 of the cells that placement and clock building add. The table below counts
-the cells by name in the final netlists of the make signoff of release 1.0
-(runs/release_1_0.rst). The top's hold buffers are the largest
+the cells by name in the final netlists of the make signoff at 224784c
+(runs/make_signoff_224784c.rst). The top's hold buffers are the largest
 difference after the partitions, and the table Top hold buffers gives the
-paths that they serve. Scan shift paths take 2,092 of them. A shift path
+paths that they serve. Scan shift paths take 2,097 of them. A shift path
 has no logic, so a chain neighbour clocked later than its predecessor by more
 than the flop's clock-to-output needs a buffer, and the top's register
-arrivals spread over 188.7 ps at SS. Paths between the two clocks take
+arrivals spread over 187.1 ps at SS. Paths between the two clocks take
 another 665, against an inter-clock hold uncertainty of up to 108 ps.
 
 .. list-table:: Cells of each level (taps and fill aside)
@@ -157,7 +157,7 @@ another 665, against an inter-clock hold uncertainty of up to 108 ps.
    * - repair and port buffers
      -
      - 2,074
-     - 2,480
+     - 2,484
    * - clock tree and register-group gate copies
      -
      - 390
@@ -165,14 +165,14 @@ another 665, against an inter-clock hold uncertainty of up to 108 ps.
    * - hold buffers
      -
      - 364
-     - 4,642
+     - 4,663
    * - placed, each
      - 23,000 / 17,000
      - 26,972
-     - 23,436
+     - 23,461
    * - whole block (four partitions and the top)
      - about 109,000
-     - 131,324
+     - 131,349
      -
 
 .. list-table:: Top hold buffers by the path that they serve
@@ -182,9 +182,9 @@ another 665, against an inter-clock hold uncertainty of up to 108 ps.
    * - Path
      - Buffers
    * - scan shift, core_clk / axi_clk
-     - 1,883 / 209
+     - 1,888 / 209
    * - core_clk to core_clk
-     - 1,111
+     - 1,127
    * - core_clk to an SRAM
      - 391
    * - axi_clk to core_clk
@@ -928,7 +928,7 @@ traffic enables none of its three macros.
      - 33.7%
 
 The measured figures come from make power in the make signoff of release 1.0
-(runs/power_ir.rst, with the power of each part of the tree and the SRAM
+and repeat in the make signoff at 224784c (runs/power_ir.rst, with the power of each part of the tree and the SRAM
 duty).
 
 Macro power is taken as 2.0 mW per fakeram7_64x256 and 3.5 mW per
@@ -975,10 +975,18 @@ slice holds its flow table in MY at its west side, centred in height, with its
 pins facing east. The rank ALU lies in the column beside those pins, and the
 partition in R0 in the slice's north-east corner. Between a partition and
 the next slice's flow table is a channel of 11.52 um, and between a partition
-and the north core edge a strip of 6.48 um. The port's intake pins are on
-the south edge between the flow table's keep-out and the partition, and its
-dequeue pins on the north edge over the partition. Pins are on M4 and M5, and
-4 um in front of each flow table's pin edge is kept free of cells.
+and the north core edge a strip of 6.48 um. The strip has no rows and a hard
+placement blockage, because the slice's clock reaches it only around the
+partition, and the dequeue port registers placed there in release 1.0 were
+clocked up to 79 ps after the mean. The port's intake pins are on the south
+edge between the flow table's keep-out and the partition. Its dequeue pins
+lie on the north edge at the east end of the column west of the partition,
+on every second M5 track, and the 20 registers that the dequeue ports reach
+are placed in that column. Pins are on M4 and M5, and 4 um in front of each
+flow table's pin edge is kept free of cells. The make signoff at 224784c, whose
+figures this specification gives, still had the dequeue pins over the
+partition and their registers in the strip (runs/north_ports.rst gives the
+new floorplan's figures at global route).
 
 Partition area
 --------------
@@ -1009,9 +1017,10 @@ pins and 256 write pins on every M4 track of its pin edge (48 nm pitch), so
 each group spans 12.3 um, and 10 um in front of each group is kept free of
 cells for the fan-out. That leaves 47.42 um for the datapath, and the
 macros keep a halo of 2.16 um. The insert pins (slot_phase, ins_valid,
-ins_rank, ins_ptr) lie on the south edge and the dequeue pins (deq_valid,
-deq_ptr_valid, deq_ptr, deq_rank) on the north edge, both between the two
-keep-outs. Clock, reset, busy, test and scan pins lie on the west edge above
+ins_rank, ins_ptr) lie on the south edge between the two keep-outs. The
+dequeue pins (deq_valid, deq_ptr_valid, deq_ptr, deq_rank) lie within 10 um
+of the west end of the north edge, nearest the top's port registers in the
+column beside the partition. Clock, reset, busy, test and scan pins lie on the west edge above
 the west macro.
 
 Partitions route signals on M2 to M6 and clocks on M4 to M6. The top routes
@@ -1187,6 +1196,15 @@ tree gave 193.1 ps of register skew and 870.0 ps of mean insertion at SS,
 against 148.6 and 729.4 ps for the trunk, so the trunk stays the default
 (runs/top_clock_spine.rst).
 
+With TOP_CLOCK=columns the same spine and tree feed, below each tap, a binary
+tree that the flow builds itself, five levels deep in every region, with
+leaves that each drive an equal share of the region's sinks. Leaves,
+register-group gates and the buffers of registers on no gate are then sized
+to one arrival. At global route on the placement of 224784c this gave
+53.1 ps of register skew at SS and 37.0 ps at FF and +10.7 ps of hold at FF,
+but missed setup by 5.0 ps, with 834.7 ps of mean insertion, so the trunk
+stays the default (runs/top_clock_columns.rst).
+
 The earlier steps of the top clock stay after this. A leaf that reaches
 further than 25 um from its driver (8 um for a macro or partition clock pin)
 has its registers grouped by place, within 20 um of the farthest one, and each
@@ -1197,7 +1215,10 @@ the partitions, whose gates stood up to 113 um from their leaf buffers,
 arrived 97 ps after the mean in the routed top. A branch buffer whose
 registers all arrive more than 50 ps after the mean at SS moves up one level
 while that gains at least 5 ps, and for the registers of a group gate the
-climb starts at the gate's driver. Every register on a port path that
+climb starts at the gate's driver. Port registers still more than 25 ps
+after the mean at SS then climb again on their own, because the column's
+dequeue groups came out up to 16 ps later at global route than at the tree.
+Every register on a port path that
 arrives more than 40 ps before the mean at SS gets a delay buffer, because
 sign-off holds port registers within 5% of the period of the mean at every
 corner. axi_clk is then delayed at its pin until its registers lead the
@@ -1418,8 +1439,7 @@ top's workload run.
    * - setup and hold in every mode (section Timing budgets)
      - closed
      - partition: setup +10.9 ps (SS), hold +9.8 ps (FF). Top: setup
-       +45.0 ps (SS), hold +1.0 ps (FF) and -7.7 ps at SS on three
-       endpoints behind scan_in[65] (not met)
+       +44.6 ps (SS), hold +0.4 ps (SS), +9.3 ps (TT) and +0.2 ps (FF)
    * - cycles between accepted operations at each port, full load
      - 3 (bench figure cycles_per_packet)
      - met (section Verification)
@@ -1428,7 +1448,7 @@ top's workload run.
      - met (section Verification)
    * - SLVT share of cells
      - at most 28%
-     - 0.01% (19 of 131,324 cells)
+     - 0.02% (21 of 131,349 cells)
    * - flops behind clock gates
      - at least 92%
      - met (section Power)
@@ -1448,19 +1468,24 @@ top's workload run.
      - 2.0% at the top, 0.4% in a partition
      - met (section Power grid and bumps)
 
-The results above come from the make signoff of release 1.0 (commit 5a84482)
-in a clean clone with an empty build folder (runs/release_1_0.rst), by the
-signoff command and the make targets that the README lists. They repeat those
-of the run at c96c208 (runs/closure_signoff.rst) figure for figure. The
-partition is signed off. The top is SIGNOFF OPEN on hold at SS and on the
-north port registers' skew, so the design is not signed off.
+The results above come from the make signoff of commit 224784c in a clean
+clone with an empty build folder (runs/make_signoff_224784c.rst), by the
+signoff command and the make targets that the README lists. The partition is
+signed off. The top meets setup and hold, but the north port registers' skew
+stays open, so the design is not signed off. The last release, 1.0 (commit
+5a84482, runs/release_1_0.rst), missed hold at SS by 7.7 ps behind
+scan_in[65] as well.
 
-The routed top is repaired by cell swaps alone, so that its routing stands.
-Setup misses take a faster threshold-voltage flavour, up to SLVT, and hold
-misses a slower one. A hold miss on cells that are already RVT takes the hold
-buffer HB2xp67 in place of a BUFx2, and a slew driver that is already SLVT a
-wider buffer, where the routed vias fit the new master's pins. SLVT is used
-only by these swaps.
+The routed top is repaired in two steps. Cell swaps come first and keep the
+routing. Setup misses take a faster threshold-voltage flavour, up to SLVT, and
+hold misses a slower one. A hold miss on cells that are already RVT takes the
+hold buffer HB2xp67 in place of a BUFx2, and a slew driver that is already
+SLVT a wider buffer, where the routed vias fit the new master's pins. The
+partition's buffer ECO then repairs slew with a 15% margin and setup and hold
+with 5 ps, and every net is routed again from its global-route guides. A
+buffer ECO that kept the other wires ended with 720 M1 and M2 spacing
+violations, and swaps alone left hold at SS 7.7 ps short behind scan_in[65]
+in release 1.0. Only this stage can bring in SLVT cells.
 
 Scripts in the project cover what the signoff command does not measure:
 

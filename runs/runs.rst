@@ -573,3 +573,27 @@ the named stage. A dash means the stage was not reached.
      - \-
      - \-
      - top_clock_columns.rst
+
+   * - make signoff in a clean clone, top buffer ECO by default, then make views
+     - 224784c
+     - pifo_partition
+     - GDS, views, sign-off (SIGNOFF PASS)
+     - +10.9 (sign-off)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 3,775 (final, own cells)
+     - make_signoff_224784c.rst
+
+   * - same run
+     - 224784c
+     - pifo_top
+     - GDS, views, sign-off (SIGNOFF FAIL: a stale pending row under slack; clocks open)
+     - +44.6 (sign-off)
+     - 0
+     - +0.4 (SS, sign-off), +0.2 (FF)
+     - 0
+     - 0
+     - 3,804 (final, own cells)
+     - make_signoff_224784c.rst

@@ -24,15 +24,15 @@ pifo_top,bench_one_port_end_ns,13528.5
 pifo_top,bench_one_port_start_ns,3448.5
 pifo_top,bench_sustained_end_ns,14917.3
 pifo_top,bench_sustained_start_ns,4837.3
-pifo_top,cell_area_um2,3378.61
+pifo_top,cell_area_um2,3380.52
 pifo_top,core_area_um2,150406
 pifo_top,die_area_um2,154950
 pifo_top,excepted_endpoints,304
 pifo_top,exceptions,9
-pifo_top,hold_slack_ns,-0.007728
+pifo_top,hold_slack_ns,0.000172
 pifo_top,period_ns,1.1199
-pifo_top,power_mw,37.919
-pifo_top,setup_slack_ns,0.045031
+pifo_top,power_mw,37.92
+pifo_top,setup_slack_ns,0.044611
 pifo_top,synth_cells,16660
 pifo_top,timed_endpoints,22839
-pifo_top,wire_length_um,287821
+pifo_top,wire_length_um,287825
