@@ -193,3 +193,29 @@ foreach key [lsort [dict keys $levels]] {
   puts [format "sinks slow %s, %d buffers from the tap: %d sinks, tap to sink %s, %.0f to %.0f um from the tap" \
     $region $above [llength $entries] [summary $delays] [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances]]
 }
+
+# scan neighbours: how much later the capturing register's clock arrives at
+# FF than the launching one's, which a shift path's clock to output must cover
+set lates {}
+dict for {pin corners} $registers {
+  set cell [get_cells -of_objects $pin]
+  set scan_in [get_pins -quiet [get_full_name $cell]/SI]
+  if {$scan_in eq ""} {
+    continue
+  }
+  set output [driver_pin $scan_in]
+  while {$output ne "" && [string match BUF* [master_of [get_cells -of_objects $output]]]} {
+    set output [driver_pin [get_pins -of_objects [get_cells -of_objects $output] -filter "direction==input"]]
+  }
+  if {$output eq ""} {
+    continue
+  }
+  set launch [get_pins -quiet [get_full_name [get_cells -of_objects $output]]/CLK]
+  if {$launch eq "" || ![dict exists $registers $launch]} {
+    continue
+  }
+  lappend lates [expr {[sta::time_sta_ui [dict get $corners fast]] - [sta::time_sta_ui [dict get $registers $launch fast]]}]
+}
+set counts [lmap limit {10 20 30} {tcl::mathop::+ 0 {*}[lmap late $lates {expr {$late > $limit}}]}]
+puts [format "scan neighbours fast: %d pairs, capture later by over 10, 20, 30 ps: %s, at most %.1f ps" \
+  [llength $lates] $counts [tcl::mathfunc::max {*}$lates]]

@@ -463,7 +463,7 @@ clock-spread:
 	@$(pifo_top_BACKEND_ENV) SPREAD_DB=$(CLOCK_SPREAD_DB) SPREAD_PARASITICS=$(CLOCK_SPREAD_PARASITICS) \
 	  SPREAD_TAPS='^core_clk_tap_[0-9]+$$' $(OPENROAD) $(FLOW_DIR)/clock_spread.tcl \
 	  > $(CLOCK_SPREAD_DB:.odb=_spread.log) 2>&1 || { tail -20 $(CLOCK_SPREAD_DB:.odb=_spread.log); exit 1; }
-	@grep -E '^(spread|sinks)' $(CLOCK_SPREAD_DB:.odb=_spread.log)
+	@grep -E '^(spread|sinks|scan)' $(CLOCK_SPREAD_DB:.odb=_spread.log)
 
 # the top's clock nets over its macros: the tree to the taps in red, each
 # region's column tree in orange, each region's own tree in blue, axi_clk in green
