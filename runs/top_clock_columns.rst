@@ -116,8 +116,8 @@ builder grows axi_clk only.
 
 The leaves drive 1 to 4 sinks (26, 87, 91, 119 and 50 sinks over 32 leaves),
 where the tree builder had put two buffer levels behind a gate with a handful
-of registers, so no leaf is handed to it. Three leaves reach further than
-25 um and get a buffer from the leaf split that follows.
+of registers, so no leaf is handed to it. The leaf split that follows found
+three nets reaching further than 25 um and gave each a buffer.
 
 ::
 
@@ -197,7 +197,7 @@ estimate puts them 0.5 to 27.0 ps before the mean.
 Hold buffers
 ------------
 
-The goal of about 1,500 hold buffers is missed. make hold-classes' script
+The goal of about 1,500 hold buffers is missed. The script of make hold-classes
 (flow/hold_classes.tcl) counted each buffer on its worst hold path, on the
 clock-tree and global-route databases with placement parasitics:
 
@@ -228,15 +228,27 @@ clock-tree and global-route databases with placement parasitics:
 
 At the clock-tree stage the column trees need fewer buffers than the trunk
 (1,434 against 1,848), but global-route repair, which holds 20 ps of margin
-(52 ps at the port registers), added 3,203, most of them on scan shift and
-core_clk paths between neighbouring registers. The sizing steps bring every
-leaf and group driver within 23 to 24 ps of one arrival, which sets the
-range but lets two neighbours on different group drivers part by up to about
-twice that, and a shift path has only the flop's clock to output to cover it.
-The range of arrivals and the hold buffers answer to different figures: the
-next step is to size the group drivers against their neighbours' arrivals
-as well as against the common one, and to order the scan chains by arrival
-and not by driver.
+where the clock-tree stage holds 12 (52 ps at the port registers), added
+3,203, most of them on scan shift and core_clk paths. Uneven clocks between
+chain neighbours are not the cause. make clock-spread compares each scan flop
+with its chain neighbour at FF, and with the column trees they part by less
+than with the trunk::
+
+    trunk, clock tree:    scan neighbours fast: 3257 pairs, capture later by over 10, 20, 30 ps: 76 39 15, at most 65.7 ps
+    columns, clock tree:  scan neighbours fast: 3257 pairs, capture later by over 10, 20, 30 ps: 19 1 0, at most 26.8 ps
+    columns, global route: scan neighbours fast: 3257 pairs, capture later by over 10, 20, 30 ps: 21 1 0, at most 23.6 ps
+
+A shift path at FF has 27 to 34 ps of clock to output against 8 ps of hold
+uncertainty, the flop's hold time and the 20 ps margin, so it gets a buffer
+whenever its capturing flop is clocked about as late as its launching one.
+With the column trees nearly every pair is within 10 ps, where the trunk's
+wider spread leaves many capturing flops early. The path reports at global
+route agree: on reg_rsp_rdata[17] to reg_rsp_rdata[19] in slice 2 the clock
+reconvergence credit is 54.3 ps, so the two clock paths are shared almost to
+the end, and the path ends at +25.6 ps only after its hold buffers. Release
+1.0 ended with 1,883 core_clk shift buffers on the trunk after its ECO
+(runs/make_signoff_summary_5a84482.txt), so the count follows the margin more
+than the tree. The margins were not changed in this run.
 
 The axi_clk registers were set 41.8 ps ahead of the core_clk mean at the
 clock-tree stage, as the flow asks. By global route the core_clk taps had
@@ -256,6 +268,18 @@ stages for the control region, brought the taps to 519 to 529 ps at the
 clock-tree stage, against 642 to 661 ps in trial 4, but the trees below them
 are deeper than the tree builder's.
 
+Picture
+-------
+
+runs/pifo_top_clock_columns.png draws the clock nets of this run at global
+route (make clock-picture with TOP_CLOCK=columns and
+CLOCK_PICTURE_DB=build/scratch/columns_global_route.odb, a copy of the
+global-route database): the spine and paths in red, the column trees in
+orange, group nets in blue and axi_clk in green. The control region's tap
+stands at x = 111 um in the band below slice 0's column, where its
+feed back west to the region's root gives it the same wire to every leaf as
+the slices have.
+
 Not run
 -------
 
@@ -265,5 +289,7 @@ across the hierarchy were not measured, and the 90 ps goal across the
 hierarchy is unchecked. Setup at SS ended at -5.0 ps at global route, left
 for the later repairs. The first clock-tree and global-route databases of
 this run were overwritten by a make of the clock picture without
-TOP_CLOCK=columns, which rebuilt the trunk in the same folder; the figures
-above come from the logs and reports written before that.
+TOP_CLOCK=columns, since the picture's database is a make target and the
+default rebuilt the trunk in the same folder. Both stages were then run again
+with TOP_CLOCK=columns and gave every figure above again, line for line in
+the flow's summary and clock lines.
