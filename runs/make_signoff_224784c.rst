@@ -164,10 +164,15 @@ alone at 27.3 GB.
 Not run
 -------
 
-make views and make views-check ran on the same build after the run
-(VIEWSRESULT). make route-recheck was not run on this build, so the router
-recheck figures stay those of the c96c208 layouts (runs/route_recheck.rst).
-The partition's layout and the top up to its ECO stage repeat release 1.0, so
-no new run of the router check was made for the tool's row. The ir maps and
+make views wrote the views on the same build after the run (09:24 to
+09:51 UTC). make views-check was still running when this record was written:
+the first 15 of its 18 SDC views had passed, each port slack within 0.00 ps of
+the flow's constraints (pifo_partition 212 ports, pifo_top 944 in func and
+1,096 in shift). Its last three SDC views and the top model's comparison with
+flat timing had not finished, so they are not judged here. make
+route-recheck had finished the partition and not the top. In the partition
+the router's check again reported 453 markers in its tiles, and none of them
+stayed in a window of its own, as on the c96c208 layout. That result leaves
+the tool's row as it was. The ir maps and
 the power record were not drawn again, since the power and IR tables of make
 power and make ir repeat those of runs/power_ir.rst figure for figure.

@@ -21,7 +21,8 @@ the cells after placement, runs/pifo_partition_final.png the partition.*
 *The top's clock nets on the same layout (release 1.0): the trunk and its tap
 chains in red, each region's tree in blue, axi_clk in green, each net drawn
 from its driver to every load. runs/pifo_top_clock_tree_trial.png shows the
-spine and balanced tree of runs/top_clock_spine.rst at global route.*
+spine and balanced tree of runs/top_clock_spine.rst at global route, and
+runs/pifo_top_clock_columns.png the column trees of runs/top_clock_columns.rst.*
 
 ## Status
 
@@ -34,8 +35,9 @@ against about 600, 187.1 ps of register skew at SS against 60, and 4,663 hold
 buffers against about 1,500.
 
 The figures below come from `make signoff` on commit `224784c` in a clean
-clone with an empty build folder, followed by `make views`, `make
-views-check` and `make hold-classes` on its build
+clone with an empty build folder, followed by `make views` and `make
+hold-classes` on its build (make views-check had passed 15 of its 18 SDC views
+when these figures were written)
 (runs/make_signoff_224784c.rst, runs/make_signoff_summary_224784c.txt). That
 commit adds to release 1.0 the SDC views with plain numbers
 (runs/views_sdc.rst), a make signoff that runs ir after the top's sign-off
