@@ -74,12 +74,12 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=port_enable",
-      "+test=ecc",
-      "+test=rank_wrap",
+      "+test=ecc,ecc_shared",
+      "+test=rank_wrap,sweep_refresh",
       "+test=queue_full",
       "+test=axi_weight",
       "+test=small_packets",
-      "+test=registers"
+      "+test=registers,axi_ready_after_write"
     ],
     "timescale": "1ns/1ps"
   },

@@ -76,11 +76,13 @@ Plan review
        finish tag.
      - serious
      - No background scrub. The tag sweep runs only in slots with a dequeue
-       and writes only stale or corrected words, and any packet or AXI write
-       of the flow cancels its write. Corrected words go back with the
-       packet's write.
+       and writes only stale or corrected words. A packet or AXI access of
+       the flow that writes the word after the sweep's read cancels its
+       write, and every such write stores a stale tag as the virtual time.
+       Corrected words go back with the access's own write.
      - idle, one_port (activity for the power scripts, which count the
-       enable cycles of each macro and require zero for an idle port)
+       enable cycles of each macro and require zero for an idle port),
+       sweep_refresh, ecc_shared
    * - R6
      - The partition root gate was closed during reset, so the partition's
        synchronous reset did not act. A port disable with a dequeue in

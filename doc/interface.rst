@@ -176,8 +176,12 @@ AXI4-Lite (west edge, axi_clk)
      - read data and response
 
 There are no protection signals. The slave serves one transaction at a time.
-While idle it samples the valid signals and raises the matching ready
-outputs one axi_clk cycle later.
+While idle it samples the valid signals and, one axi_clk cycle later, raises
+axi_awready and axi_wready together when either write valid is high, or
+otherwise axi_arready. Each ready falls after its own handshake. The slave
+is idle again in the cycle that follows a B or R handshake, so valid signals
+sampled in that cycle raise the readies one axi_clk cycle later, after a
+write response as after a read response.
 
 Test (west edge)
 ----------------
@@ -332,11 +336,13 @@ Responses
        occupies (0x0010 to 0x00FF, 0x0200 to 0x7FFF, offsets 0x24 to 0x3C
        of a port block), read data 0, write ignored
 
-The checks apply in this order: alignment and the register map (DECERR),
-write strobes (SLVERR), then the register itself. A partial-strobe write to
-an unused offset of a port block therefore returns SLVERR, and a partial
-strobe to an unaligned address DECERR. Read data is 0 with DECERR and with
-SLVERR, except after a flow-table double error.
+The slave checks alignment and the register map down to the global
+registers, the port blocks and the flow windows (DECERR), then the write
+strobes (SLVERR). The register itself comes last, and offsets 0x24 to 0x3C
+of a port block return DECERR there. A partial-strobe write to an unused
+offset of a port block therefore returns SLVERR, and a partial strobe to an
+unaligned address DECERR. Read data is 0 with DECERR and with SLVERR, except
+after a flow-table double error.
 
 Global registers
 ----------------
@@ -470,8 +476,11 @@ packet does. A write always writes the word back, and a read writes it back
 only after a single or double error.
 
 A finish tag that has fallen behind the virtual time does not read back
-exactly. The tag sweep replaces it by the virtual time of its visit, which
-may lie behind the present one, and ranks are the same either way. A tag read
+exactly. A write, or the write-back of a read after an error, keeps such a
+tag only as the virtual time ({vt, 10'b0}), and the tag sweep replaces it by
+the virtual time of its visit. Either value may lie behind the present
+virtual time, and ranks are the same either way. A read returns the stored
+word, corrected after a single error, and not the refreshed one. A tag read
 through the window lies within 28,700 rank units of VTIME, compared as
 serial numbers.
 
@@ -485,11 +494,12 @@ Codeword bits 0 to 31 hold the data word as the flow window shows it (c in
 bits 0 to 5, F in bits 6 to 31), and bits 32 to 38 hold the check bits.
 
 With ECC_INJECT.mode at 1 or 2, the next flow-table write of the port by a
-packet or by an AXI operation stores its codeword with bit A (mode 1) or bits
-A and B (mode 2) inverted. The reset sweep and the tag sweep do not take an
-injection. An AXI read of a word without error writes nothing, so the
-injection waits for the next write, while a read that corrects a single error
-writes the word back and takes it. The mode field then returns to 0, and A
+packet or by an AXI operation, the rewrite after a double error included,
+stores its codeword with bit A (mode 1) or bits A and B (mode 2) inverted.
+The reset sweep and the tag sweep do not take an injection. An AXI read of a
+word without error writes nothing, so the injection waits for the next
+write, while a read that corrects a single error writes the word back and
+takes it. The mode field then returns to 0, and A
 and B keep their values. Mode 3 is stored and read back, inverts nothing and
 is not cleared. The bits are inverted by an exclusive OR of one-hot masks, so
 an index above 38 inverts nothing, and mode 2 with A equal to B leaves the
@@ -592,7 +602,8 @@ Requests that meet
        Packets accepted in the cycle that ends at the B handshake edge, or
        later, use the new one. Packets accepted in between may use either,
        with one switch point (all earlier packets old, all later new). The
-       finish tag is kept in every case.
+       finish tag is kept in every case, a stale one as the virtual time
+       (section Flow windows).
    * - an AXI read of a flow word and packets of the same flow
      - The read returns the word as left by some packet boundary between the
        two handshakes. Packets accepted in cycles that end at or before the

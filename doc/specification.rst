@@ -471,18 +471,35 @@ enabled at idle.
 
 One visit reads flow f in phase 1 of one dequeue slot and writes it in phase
 1 of the next dequeue slot. Flows are visited in order from 0 to 2047 and
-again from 0, starting at 0 after a core reset. The write replaces F by
-{vt, 10'b0} when F[25:10] is below vt, and writes the corrected word after a
+again from 0, starting at 0 after a core reset. The write replaces a stale
+F (F[25:10] below vt) by {vt, 10'b0}, and writes the corrected word after a
 single error. A clean word that is not stale is not written, and a word with
-a double error is skipped. A packet or AXI write to the same flow between
-the sweep's read and its write cancels the sweep's write. The sweep changes
-no rank, because a stale F and {vt, 10'b0} give the same start tag.
+a double error is skipped. The sweep changes no rank, because a stale F and
+{vt, 10'b0} give the same start tag.
+
+Every flow-table write by a packet or an AXI access (an AXI cost write, or
+the write-back of an AXI read after a single or double error) starts from
+the start tag S that a packet uses, so a stale tag is written as
+{vt, 10'b0}. The increment of an AXI access is zero.
+
+Any flow-table write of the visited flow by a packet or an AXI access (a
+write, or the write-back of a read after an error) between the sweep's read
+and its write cancels the sweep's write. An operation of that flow that
+reads the word between the sweep's read and its write, or in phase 0 of the
+slot of the sweep's read, and writes it after the sweep's write cancels the
+sweep's write too. A packet or an AXI write always does so, and an AXI read
+only when the word holds a single error, because an AXI read writes back
+only after an error. The operation's own write corrects the word and
+refreshes a stale tag. Its start tag takes vt in the slot of the sweep's
+read or later, so a write that cancels the sweep's write leaves the tag no
+further behind than the vt at the sweep's read.
 
 The bound follows from the figures above. A round of 2,048 visits takes 4,096
 dequeues. Because vt moves by at most 7 rank units per dequeue, it moves by at
-most 4,096 x 7 = 28,672 between two visits of one flow. This is below 32,768,
-and the margin of 4,096 units covers the gap between a visit's read and its
-write.
+most 4,096 x 7 = 28,672 between two visits of one flow. A visit that finds
+a stale tag either writes it or is cancelled by a write that also refreshes
+it, so the bound holds for every flow. It lies below 32,768, and the margin
+of 4,096 units covers the gap between a visit's read and its write.
 
 Reset sweep
 -----------
@@ -509,12 +526,13 @@ SEC-DED outcomes
        F = S + inc, the increment taken at cost code 0 (clamped),
        ECC_UNCORRECTED + 1, ECC_FLOW set to the flow
    * - AXI read
-     - corrected data returned with OKAY, corrected word written back,
-       ECC_CORRECTED + 1
+     - corrected data returned with OKAY, corrected word written back with
+       F = {vt, 10'b0} when F is stale, ECC_CORRECTED + 1
      - raw data bits returned with SLVERR, word rewritten with F =
        {vt, 10'b0} and cost code 0, ECC_UNCORRECTED + 1, ECC_FLOW set
    * - AXI write
-     - corrected tag kept with the new cost code, OKAY, ECC_CORRECTED + 1
+     - corrected tag kept, or F = {vt, 10'b0} when it is stale, with the new
+       cost code, OKAY, ECC_CORRECTED + 1
      - F = {vt, 10'b0} with the new cost code, OKAY, ECC_UNCORRECTED + 1,
        ECC_FLOW set
    * - tag sweep
@@ -522,11 +540,12 @@ SEC-DED outcomes
        ECC_CORRECTED + 1 at the sweep's write
      - skipped, not counted
 
-A rewrite always stores valid check bits. A double error therefore costs the
-flow its weight and its place, and the flow ID is recorded so that software
-can restore the cost code. An error that both a packet and the tag sweep
-read is counted once. A sweep write that a packet or AXI write cancels counts
-nothing.
+A rewrite stores valid check bits unless it takes an injection armed in
+ECC_INJECT. A double error costs the flow its weight and its place, and the
+flow ID is recorded so that software can restore the cost code. An error is
+counted once, whichever of the packets, AXI accesses and the tag sweep read
+it, because a sweep write that an operation cancels (section Tag sweep)
+counts nothing.
 
 Partition
 =========
@@ -711,6 +730,9 @@ completes the request.
      - Cycles
    * - request on the core side of the hand-off
      - 2
+   * - axi_bvalid or axi_rvalid, DECERR or partial-strobe SLVERR answered
+       by the slave
+     - 2
    * - request injected into the ring
      - 4
    * - reg_req_valid at slice p
@@ -723,8 +745,9 @@ completes the request.
    * - axi_bvalid or axi_rvalid, port register (L = 1)
      - 12, 14, 16, 18 for ports 0 to 3
 
-A flow-table access waits for the first phase 2 of its slice and takes the
-slot that follows, and its slice answers 7 cycles after that slot's phase 0.
+A flow-table access waits for the first phase 2 of its slice after the cycle
+in which reg_req_valid reaches it, and takes the slot that follows. Its
+slice answers 7 cycles after that slot's phase 0.
 
 Clocks, resets and modes
 ========================
@@ -1382,6 +1405,24 @@ two random seeds, and counts it for coverage and mutants.
    * - registers
      - register map, responses and their precedence, a write and a read
        arriving together
+   * - sweep_refresh
+     - an idle flow whose tag the sweep finds stale while vt moves by 7 a
+       dequeue, met between the sweep's read and write by a cost write
+       (port 0) or by a read that corrects a single error (port 1), then a
+       64-byte packet of that flow, which must leave next, and a read of its
+       tag
+   * - ecc_shared
+     - a single error read by the tag sweep and by a packet, an AXI read or
+       an AXI write of the same flow, the access placed before and after the
+       sweep's read, ECC_CORRECTED + 1 each time
+   * - axi_ready_after_write
+     - a write, and a write with a read, presented in the first idle cycle
+       after a write response, readies and handshake cycles
+
+A run named after a comma (test=ecc,ecc_shared) starts from a core reset
+after the run before it. Sign-off takes at most twelve runs, so it runs
+sweep_refresh after rank_wrap, ecc_shared after ecc and
+axi_ready_after_write after registers.
 
 The testbench cannot see the SRAM enables and their duty, which the power
 scripts measure. It also cannot see that the slave holds its ready outputs

@@ -177,7 +177,7 @@ module axi_slave
 
   // captured request
   always_ff @(posedge axi_clk) begin
-    if (!rst_n || state == IDLE) begin
+    if (!rst_n || state != WRITE) begin
       have_address <= 1'b0;
       have_data <= 1'b0;
     end else begin

@@ -172,6 +172,10 @@ module pifo_slice
   logic read_double;
   logic commit_write;
   logic [FLOW_BITS-1:0] commit_flow;
+  logic commit_next;
+  logic read_held;
+  logic read_held_write;
+  logic [FLOW_BITS-1:0] read_held_flow;
   logic insert_commit;
   logic insert_pending;
 
@@ -212,6 +216,10 @@ module pifo_slice
     .op_error_flow(op_error_flow),
     .commit_write(commit_write),
     .commit_flow(commit_flow),
+    .commit_next(commit_next),
+    .read_held(read_held),
+    .read_held_write(read_held_write),
+    .read_held_flow(read_held_flow),
     .insert_commit(insert_commit),
     .insert_pending(insert_pending),
     .access_done(access_done),
@@ -233,6 +241,10 @@ module pifo_slice
     .read_double(read_double),
     .commit_write(commit_write),
     .commit_flow(commit_flow),
+    .commit_next(commit_next),
+    .read_held(read_held),
+    .read_held_write(read_held_write),
+    .read_held_flow(read_held_flow),
     .sweep_read(sweep_read),
     .sweep_write(sweep_write),
     .sweep_flow(sweep_flow),

@@ -43,6 +43,10 @@ module rank_alu
   output logic [FLOW_BITS-1:0] op_error_flow,
   output logic                 commit_write,
   output logic [FLOW_BITS-1:0] commit_flow,
+  output logic                 commit_next,
+  output logic                 read_held,
+  output logic                 read_held_write,
+  output logic [FLOW_BITS-1:0] read_held_flow,
   output logic                 insert_commit,
   output logic                 insert_pending,
 
@@ -173,7 +177,7 @@ module rank_alu
 
   assign one_packet = !one_axi;
   assign distance = word[WORD_BITS-1:WORD_BITS-RANK_BITS] - vtime;
-  assign use_vtime = word_double || (one_packet && distance[RANK_BITS-1]);
+  assign use_vtime = word_double || distance[RANK_BITS-1];
   assign cost = one_write ? one_cost : word_double ? '0 : word[COST_BITS-1:0];
   assign shifted = one_scaled[cost[1:0]] >> cost[COST_BITS-1:2];
   assign increment = shifted | SCALED_BITS'(shifted == '0);
@@ -254,6 +258,12 @@ module rank_alu
 
   assign commit_write = write_phase && two_valid && start_write;
   assign commit_flow = two_flow;
+
+  // operations that have read the table and write it in a later cycle, seen by the tag sweep in phase 1
+  assign commit_next = two_valid && start_write;
+  assign read_held = one_valid;
+  assign read_held_write = one_packet || one_write;
+  assign read_held_flow = one_flow;
   assign insert_commit = write_phase && two_valid && !two_axi;
   assign inject_done = commit_write && inject_armed;
 

@@ -11,6 +11,10 @@ module tag_sweep
   input  logic                 read_double,
   input  logic                 commit_write,
   input  logic [FLOW_BITS-1:0] commit_flow,
+  input  logic                 commit_next,
+  input  logic                 read_held,
+  input  logic                 read_held_write,
+  input  logic [FLOW_BITS-1:0] read_held_flow,
 
   output logic                 sweep_read,
   output logic                 sweep_write,
@@ -76,8 +80,16 @@ module tag_sweep
     .code(refreshed_code)
   );
 
+  // an operation that has read the word and writes it after the sweep cancels
+  // the sweep's write too, so that one error is counted once. an AXI read
+  // writes back only after an error.
+  logic overtaken;
+
+  assign overtaken = (commit_next && commit_flow == sweep_flow)
+                  || (read_held && read_held_flow == sweep_flow && (read_held_write || held_single));
+
   assign sweep_code = stale ? refreshed_code : held_code;
-  assign sweep_write = sweep_slot && visiting && !superseded && !held_double && (stale || held_single);
+  assign sweep_write = sweep_slot && visiting && !superseded && !overtaken && !held_double && (stale || held_single);
   assign sweep_corrected = sweep_write && held_single;
 
 endmodule

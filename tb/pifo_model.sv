@@ -11,6 +11,7 @@ package pifo_model_pkg;
   localparam int SWEEP_CYCLES = 2048;
   localparam int CODEWORD_BITS = 39;
   localparam int HISTORY_DEPTH = 1024;
+  localparam longint STALE_LIMIT = 28700;
 
   localparam logic [31:0] ID_VALUE = 32'h5049_4630;
   localparam logic [31:0] CONFIG_VALUE = {16'(CAPACITY), 8'(PORTS), 8'(SUBLISTS)};
@@ -389,16 +390,18 @@ package pifo_model_pkg;
       return found;
     endfunction
 
-    // a finish tag behind the virtual time may have been refreshed by the tag sweep
+    // a finish tag behind the virtual time reads as itself or as a later refresh,
+    // and every write of the word keeps it within the sweep's bound of vtime
     function bit stale_match(logic [31:0] data, longint value, logic [5:0] code);
       logic [15:0] age;
       longint tag;
-      if (data == flow_word(value, code)) return 1;
-      if (data[5:0] != code || data[15:6] != 0) return 0;
-      if (value >= (vtime <<< 10)) return 0;
+      if (data[5:0] != code) return 0;
+      if (value >= (vtime <<< 10)) return data == flow_word(value, code);
       age = vtime[15:0] - data[31:16];
+      if (age >= 16'h8000 || longint'(age) > STALE_LIMIT) return 0;
       tag = vtime - longint'(age);
-      return tag >= (value >>> 10);
+      if (tag == (value >>> 10) && data[15:6] == value[9:0]) return 1;
+      return data[15:6] == 0 && tag >= (value >>> 10);
     endfunction
 
   endclass

@@ -11,7 +11,6 @@ module pifo_tb;
   localparam int QUIET_CYCLES = 150;
   localparam int MAX_HYPOTHESES = 256;
   localparam int ERROR_LIMIT = 20;
-  localparam longint STALE_LIMIT = 28700;
 
   localparam int REGION_GLOBAL = 0;
   localparam int REGION_PORT = 1;
@@ -168,6 +167,9 @@ module pifo_tb;
   logic [47:0] offer_desc[PORTS];
   bit          deq_offer[PORTS];
   bit          offer_scripted[PORTS];
+  longint      dequeue_cycle[PORTS];
+  longint      insert_cycle[PORTS];
+  logic [15:0] insert_pointer[PORTS];
 
   // measurements
   bit     measuring;
@@ -258,6 +260,9 @@ module pifo_tb;
       took_insert[p] = 0;
       took_dequeue[p] = 0;
       offer_scripted[p] = 0;
+      dequeue_cycle[p] = -1;
+      insert_cycle[p] = -1;
+      insert_pointer[p] = '0;
       last_insert[p] = -1;
       last_extract[p] = -1;
       occupancy_low[p] = 0;
@@ -451,6 +456,7 @@ module pifo_tb;
     entry_t entry;
     dequeued_total++;
     last_activity[p] = cycle;
+    dequeue_cycle[p] = cycle;
     requests[p].push_back(cycle);
     foreach (models[p][i]) void'(models[p][i].dequeue(cycle, entry));
     if (measuring) begin
@@ -463,6 +469,8 @@ module pifo_tb;
     port_model forks[$];
     accepted_total++;
     last_activity[p] = cycle;
+    insert_cycle[p] = cycle;
+    insert_pointer[p] = desc[15:0];
     if (window.active && window.write && window.applies && window.region == REGION_FLOW && window.port == p
         && window.index == int'(desc[26:16]) && window.opened > 0 && cycle >= window.opened && !window.closed) begin
       foreach (models[p][i]) begin
@@ -1044,6 +1052,10 @@ module pifo_tb;
   endtask
 
   task automatic start_up();
+    if (reset_release >= 0) begin
+      restart();
+      return;
+    end
     wait_cycles(24);
     @(negedge axi_clk);
     axi_rst_n = 1;
@@ -1051,6 +1063,24 @@ module pifo_tb;
     core_rst_n = 1;
     $asserton;
     reset_release = cycle;
+    wait_core_ready();
+  endtask
+
+  // a test that follows another in the same run starts from a core reset
+  task automatic restart();
+    for (int p = 0; p < PORTS; p++) begin
+      set_traffic(p, 0, 0);
+      script[p].delete();
+      flow_favor[p] = 0;
+      offer[p] = 0;
+      offer_scripted[p] = 0;
+      deq_offer[p] = 0;
+    end
+    axi_delay_max = 3;
+    axi_ready_delay_max = 3;
+    axi_lag_ns = 0.040;
+    wait_cycles(20);
+    core_reset(10);
     wait_core_ready();
   endtask
 
@@ -1930,6 +1960,412 @@ module pifo_tb;
     final_checks();
   endtask
 
+  // slot-exact port control
+
+  // offers set at the negedge of phase 2 are taken in the next phase 0
+  task automatic wait_phase(int p, int wanted);
+    if (!phase_known[p]) fail($sformatf("port %0d: slot phase not known yet", p));
+    do wait_cycles(1); while (int'((cycle - phase[p]) % 3) != wanted);
+  endtask
+
+  task automatic hold_port(int p);
+    set_traffic(p, 0, 0);
+    deq_offer[p] = 0;
+    wait_cycles(30);
+  endtask
+
+  // dequeue requests in every slot until the port has taken count of them since its core reset
+  task automatic dequeue_until(int p, longint count);
+    int waited;
+    waited = 0;
+    deq_rate[p] = 100;
+    while (models[p][0].dequeued < count - 1 && waited < 200000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    deq_rate[p] = 0;
+    wait_cycles(6);
+    while (models[p][0].dequeued < count && waited < 200000) begin
+      deq_offer[p] = 1;
+      wait_cycles(1);
+      waited++;
+    end
+    deq_offer[p] = 0;
+    if (models[p][0].dequeued != count) fail($sformatf("port %0d: %0d dequeues taken, %0d planned", p, models[p][0].dequeued, count));
+  endtask
+
+  // called at a phase-2 negedge, two requests in consecutive slots
+  task automatic dequeue_pair(int p, output longint first);
+    longint count;
+    count = models[p][0].dequeued;
+    deq_offer[p] = 1;
+    wait_cycles(3);
+    first = dequeue_cycle[p];
+    deq_offer[p] = 1;
+    wait_cycles(3);
+    if (models[p][0].dequeued != count + 2 || dequeue_cycle[p] != first + 3) begin
+      fail($sformatf("port %0d: dequeue pair taken as %0d requests, the last in cycle %0d", p, models[p][0].dequeued - count, dequeue_cycle[p]));
+    end
+  endtask
+
+  task automatic wait_script(int p);
+    int waited;
+    waited = 0;
+    while ((script[p].size() > 0 || offer_scripted[p]) && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 1000) fail($sformatf("port %0d: scripted packet not taken", p));
+  endtask
+
+  // tag sweep against flow-table operations
+
+  localparam int BUSY_FLOW = 5;
+  localparam int IDLE_FLOW = 204;
+  localparam int FILLER_FLOW = 2000;
+
+  // the sweep reads flow f at dequeue 2f + 1 of every round of 4,096 and writes it at 2f + 2
+  function automatic longint sweep_read_at(int round, int flow);
+    return longint'(2 * FLOWS * round + 2 * flow + 1);
+  endfunction
+
+  // flow 5 moves vt by 7 a dequeue while flow 204 idles. an AXI access of flow 204
+  // lands between the read and the write of the sweep's second visit and cancels the
+  // write, so it has to leave a tag no older than the sweep would have.
+  task automatic refresh_race(int p, bit by_read);
+    longint target;
+    logic [31:0] data;
+    logic [31:0] vtime;
+    logic [1:0] response;
+    logic [15:0] age;
+    logic [15:0] pointer;
+    int waited;
+
+    set_cost(p, BUSY_FLOW, 6'd3);
+    set_flows(p, BUSY_FLOW, 1, 16383, 16383);
+    set_traffic(p, 100, 0);
+    wait_cycles(3 * 60);
+
+    // a single error for the read to correct, stored after the first visit
+    if (by_read) begin
+      dequeue_until(p, sweep_read_at(0, IDLE_FLOW) + 1);
+      hold_port(p);
+      inject(p, 20 + p, 0, 1);
+      set_cost(p, IDLE_FLOW, 6'd9);
+      in_rate[p] = 100;
+    end
+
+    dequeue_until(p, sweep_read_at(1, IDLE_FLOW));
+    hold_port(p);
+    if (by_read) begin
+      axi_read(flow_address(p, IDLE_FLOW), data, response);
+      if (response !== OKAY || data[5:0] !== 6'd9) fail($sformatf("port %0d: read correcting flow %0d gave %0b %08h", p, IDLE_FLOW, response, data));
+    end else begin
+      set_cost(p, IDLE_FLOW, 6'd9);
+    end
+
+    // on until a tag left from the first visit would read as ahead of vt
+    target = models[p][0].vtime + 6000;
+    set_traffic(p, 100, 100);
+    waited = 0;
+    while (models[p][0].vtime < target && waited < 100000) begin
+      wait_cycles(3);
+      waited++;
+    end
+    hold_port(p);
+    if (models[p][0].vtime < target) fail($sformatf("port %0d: vt stopped at %0d", p, models[p][0].vtime));
+
+    axi_read(port_address(p, REG_VTIME), vtime, response);
+    axi_read(flow_address(p, IDLE_FLOW), data, response);
+    age = vtime[15:0] - data[31:16];
+    if (longint'(age) > STALE_LIMIT) begin
+      fail($sformatf("port %0d: flow %0d reads tag %0d with VTIME %0d, %0d behind, more than %0d", p, IDLE_FLOW, data[31:16], vtime[15:0], age, STALE_LIMIT));
+    end
+
+    // a short packet of the idle flow is ranked at vt, below every queued packet of flow 5
+    push_packet(p, IDLE_FLOW, 64);
+    wait_script(p);
+    pointer = insert_pointer[p];
+    wait_cycles(VISIBLE_AFTER + 3);
+    wait_phase(p, 2);
+    deq_offer[p] = 1;
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+    end while (!deq_ptr_valid[p] && waited < 20);
+    if (!deq_ptr_valid[p] || deq_ptr[16*p +: 16] !== pointer) begin
+      fail($sformatf("port %0d: next dequeue gave %04h, not %04h of flow %0d", p, deq_ptr[16*p +: 16], pointer, IDLE_FLOW));
+    end
+  endtask
+
+  task automatic test_sweep_refresh();
+    start_up();
+    set_enable(0, 1);
+    set_enable(1, 1);
+    fork
+      refresh_race(0, 0);
+      refresh_race(1, 1);
+    join
+    drain(0);
+    drain(1);
+    final_checks();
+  endtask
+
+  localparam int PACKET_BEFORE = 0;
+  localparam int PACKET_AFTER = 1;
+  localparam int ACCESS_READ = 2;
+  localparam int ACCESS_WRITE = 3;
+
+  // one single error in flow f that the sweep and one operation of the flow both read.
+  // lead is the operation's slot less the slot of the first dequeue: at -3 it reads the
+  // word just before the sweep, at 0 between the sweep's read and its write.
+  task automatic shared_error(int p, int flow, int kind, int delay, output longint lead);
+    logic [31:0] corrected_before;
+    logic [31:0] corrected_after;
+    logic [31:0] corrected_again;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [5:0] code;
+    longint first;
+    longint slot;
+    bit done;
+    string name;
+
+    if (models[p][0].dequeued != sweep_read_at(0, flow) - 1) fail($sformatf("port %0d: the tag sweep is not due at flow %0d", p, flow));
+    code = 6'(flow % 61 + 1);
+    inject(p, flow % CODEWORD_BITS, 0, 1);
+    set_cost(p, flow, code);
+    axi_read(port_address(p, REG_ECC_CORRECTED), corrected_before, response);
+    lead = 0;
+
+    case (kind)
+      PACKET_BEFORE: begin
+        name = "packet read before the sweep";
+        wait_phase(p, 2);
+        push_packet(p, flow, 700);
+        wait_cycles(3);
+        dequeue_pair(p, first);
+        lead = insert_cycle[p] - first;
+        if (lead != -3) fail($sformatf("%s: packet taken in cycle %0d, dequeue in %0d", name, insert_cycle[p], first));
+      end
+      PACKET_AFTER: begin
+        name = "packet read after the sweep";
+        wait_phase(p, 2);
+        push_packet(p, flow, 700);
+        dequeue_pair(p, first);
+        lead = insert_cycle[p] - first;
+        if (lead != 0) fail($sformatf("%s: packet taken in cycle %0d, dequeue in %0d", name, insert_cycle[p], first));
+      end
+      default: begin
+        name = (kind == ACCESS_READ) ? "AXI read" : "AXI write";
+        if (kind == ACCESS_WRITE) code = code ^ 6'h2A;
+        done = 0;
+        slot = -1;
+        first = 0;
+        fork
+          begin
+            if (kind == ACCESS_WRITE) begin
+              axi_write(flow_address(p, flow), {26'd0, code}, 4'hF, response);
+            end else begin
+              axi_read(flow_address(p, flow), data, response);
+              if (response !== OKAY || data[5:0] !== code) fail($sformatf("%s of flow %0d gave %0b %08h", name, flow, response, data));
+            end
+            done = 1;
+          end
+          begin
+            wait_cycles(delay);
+            wait_phase(p, 2);
+            dequeue_pair(p, first);
+          end
+          // the access takes the one slot in which in_ready stays low
+          begin
+            while (!done) begin
+              if (slot < 0 && int'((cycle - phase[p]) % 3) == 0 && !in_ready[p]) slot = cycle;
+              wait_cycles(1);
+            end
+          end
+        join
+        if (slot < 0) fail($sformatf("%s of flow %0d: no slot with in_ready low", name, flow));
+        lead = slot - first;
+      end
+    endcase
+
+    wait_cycles(30);
+    axi_read(port_address(p, REG_ECC_CORRECTED), corrected_after, response);
+    if (corrected_after - corrected_before != 1) begin
+      fail($sformatf("%s, flow %0d, bit %0d, slot lead %0d: ECC_CORRECTED rose by %0d, expected 1", name, flow, flow % CODEWORD_BITS, lead, corrected_after - corrected_before));
+    end
+
+    // the word was written back corrected
+    axi_read(flow_address(p, flow), data, response);
+    axi_read(port_address(p, REG_ECC_CORRECTED), corrected_again, response);
+    if (response !== OKAY || data[5:0] !== code || corrected_again !== corrected_after) begin
+      fail($sformatf("%s, flow %0d: read back %08h with cost %0d, ECC_CORRECTED %0d then %0d", name, flow, data, code, corrected_after, corrected_again));
+    end
+  endtask
+
+  task automatic test_ecc_shared();
+    longint lead;
+    int flow;
+    string name;
+    int before_read[2];
+    int between[2];
+    int delay_max;
+    int ready_delay_max;
+    start_up();
+    enable_all();
+    delay_max = axi_delay_max;
+    ready_delay_max = axi_ready_delay_max;
+    axi_delay_max = 0;
+    axi_ready_delay_max = 0;
+
+    // queued descriptors for every dequeue of the sweep's visits
+    for (int i = 0; i < 110; i++) push_packet(0, FILLER_FLOW, 64);
+    wait_scripts();
+    wait_cycles(VISIBLE_AFTER + 3);
+
+    shared_error(0, 0, PACKET_BEFORE, 0, lead);
+    shared_error(0, 1, PACKET_AFTER, 0, lead);
+    flow = 2;
+
+    // 24 start times one cycle apart, each access once on either side of the sweep's read
+    for (int kind = ACCESS_READ; kind <= ACCESS_WRITE; kind++) begin
+      name = (kind == ACCESS_READ) ? "AXI read" : "AXI write";
+      before_read[kind - ACCESS_READ] = 0;
+      between[kind - ACCESS_READ] = 0;
+      for (int delay = 0; delay < 24; delay++) begin
+        shared_error(0, flow, kind, delay, lead);
+        flow++;
+        if (lead == -3) before_read[kind - ACCESS_READ]++;
+        if (lead == 0) between[kind - ACCESS_READ]++;
+      end
+      $display("%s: %0d start times read before the sweep's read, %0d between its read and write",
+               name, before_read[kind - ACCESS_READ], between[kind - ACCESS_READ]);
+      if (before_read[kind - ACCESS_READ] == 0 || between[kind - ACCESS_READ] == 0) begin
+        fail($sformatf("%s never met the sweep on both sides of its read", name));
+      end
+    end
+
+    axi_delay_max = delay_max;
+    axi_ready_delay_max = ready_delay_max;
+    drain_all();
+    final_checks();
+  endtask
+
+  // ready outputs after a response
+
+  // address and data offered from this negedge on, with the edge that takes each
+  task automatic offer_write(logic [15:0] address, logic [31:0] data, output int address_edge, output int data_edge);
+    int edges;
+    axi_awaddr = address;
+    axi_awvalid = 1;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1;
+    address_edge = 0;
+    data_edge = 0;
+    edges = 0;
+    while ((address_edge == 0 || data_edge == 0) && edges < 50) begin
+      @(posedge axi_clk);
+      edges++;
+      if (address_edge == 0 && axi_awready) address_edge = edges;
+      if (data_edge == 0 && axi_wready) data_edge = edges;
+      @(negedge axi_clk);
+      if (address_edge != 0) axi_awvalid = 0;
+      if (data_edge != 0) axi_wvalid = 0;
+    end
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+  endtask
+
+  // edges until arready with arvalid already high, ending on the negedge after the handshake
+  task automatic take_read(output int read_edge);
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge axi_clk);
+      edges++;
+    end while (!axi_arready && edges < 50);
+    read_edge = axi_arready ? edges : 0;
+    @(negedge axi_clk);
+    axi_arvalid = 0;
+  endtask
+
+  // with bready and rready high, the edge of the response handshake
+  task automatic await_response(bit write, string what);
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge axi_clk);
+      edges++;
+    end while (!(write ? axi_bvalid : axi_rvalid) && edges < 200);
+    if (!(write ? axi_bvalid : axi_rvalid)) fail($sformatf("%s: no response", what));
+    else if ((write ? axi_bresp : axi_rresp) !== OKAY) fail($sformatf("%s: response not OKAY", what));
+  endtask
+
+  // a write, and a write with a read, offered in the first idle cycle after a response
+  task automatic ready_edges(bit read_first, bit with_read, logic [31:0] value);
+    int address_edge;
+    int data_edge;
+    int read_edge;
+    string what;
+    what = with_read ? "write with a read" : "write";
+    if (read_first) what = {what, " after a read response"};
+    else what = {what, " after a write response"};
+
+    @(negedge axi_clk);
+    axi_bready = 1;
+    axi_rready = 1;
+    if (read_first) begin
+      axi_araddr = 16'h000C;
+      axi_arvalid = 1;
+      take_read(read_edge);
+      await_response(0, what);
+      if (axi_rdata !== scratch) fail($sformatf("%s: SCRATCH read %08h, expected %08h", what, axi_rdata, scratch));
+    end else begin
+      offer_write(16'h000C, ~value, address_edge, data_edge);
+      await_response(1, what);
+    end
+
+    // the response handshake was the last edge
+    @(negedge axi_clk);
+    if (with_read) begin
+      axi_araddr = 16'h000C;
+      axi_arvalid = 1;
+    end
+    offer_write(16'h000C, value, address_edge, data_edge);
+    if (address_edge != 2 || data_edge != 2) begin
+      fail($sformatf("%s: awready taken at edge %0d and wready at edge %0d after the response, expected 2", what, address_edge, data_edge));
+    end
+    await_response(1, what);
+    scratch = value;
+
+    // the read waits for the write response, then takes two edges as well
+    if (with_read) begin
+      @(negedge axi_clk);
+      take_read(read_edge);
+      if (read_edge != 2) fail($sformatf("%s: arready taken at edge %0d after the write response, expected 2", what, read_edge));
+      await_response(0, what);
+      if (axi_rdata !== value) fail($sformatf("%s: SCRATCH read %08h, the write goes first", what, axi_rdata));
+    end
+
+    @(negedge axi_clk);
+    axi_bready = 0;
+    axi_rready = 0;
+    wait_cycles(4);
+  endtask
+
+  task automatic test_axi_ready_after_write();
+    start_up();
+    ready_edges(0, 0, 32'h1357_0001);
+    ready_edges(0, 1, 32'h1357_0002);
+    ready_edges(1, 0, 32'h1357_0003);
+    ready_edges(1, 1, 32'h1357_0004);
+    read_register(16'h000C);
+    final_checks();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1944,6 +2380,9 @@ module pifo_tb;
       "axi_weight": test_axi_weight();
       "small_packets": test_small_packets();
       "registers": test_registers();
+      "sweep_refresh": test_sweep_refresh();
+      "ecc_shared": test_ecc_shared();
+      "axi_ready_after_write": test_axi_ready_after_write();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
@@ -1961,9 +2400,17 @@ module pifo_tb;
     finish_run();
   end
 
+  // a list such as test=ecc,ecc_shared runs its tests one after another
   initial begin
+    int first;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    run_test(test_name);
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
     finish_run();
   end
 

@@ -1,7 +1,7 @@
 SIM_DIR ?= build/sim
 SIM_THREADS ?= 4
 SIM_PERIOD_NS ?= 1.1199
-SIM_RUNS ?= workload idle one_port core_reset axi_reset port_enable ecc rank_wrap queue_full axi_weight small_packets registers
+SIM_RUNS ?= workload idle one_port core_reset axi_reset port_enable ecc rank_wrap queue_full axi_weight small_packets registers sweep_refresh ecc_shared axi_ready_after_write
 
 SIM_PACKAGES := rtl/pifo_pkg.sv $(wildcard rtl/*_pkg.sv)
 SIM_RTL := $(sort $(SIM_PACKAGES)) $(filter-out $(SIM_PACKAGES),$(sort $(wildcard rtl/*.sv)))
@@ -29,7 +29,7 @@ sim: $(SIM_BIN)
 		start=$$(date +%s.%N); \
 		$(SIM_BIN) +verilator+seed+1 +test=$$run +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$run.log 2>&1; \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$run.log | tail -1); \
-		printf '%-14s %-40s %6.1f s\n' $$run "$${verdict:-no verdict}" $$(echo "$$(date +%s.%N) - $$start" | bc); \
+		printf '%-22s %-40s %6.1f s\n' $$run "$${verdict:-no verdict}" $$(echo "$$(date +%s.%N) - $$start" | bc); \
 		case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
