@@ -234,8 +234,8 @@ $(FLOW_OUT)/$(1)/pdn.odb: $(FLOW_OUT)/$(1)/pdn.hash
 
 # the test controls stay free of case analysis in the flow, so that their
 # fan-out trees are buffered and shift paths get hold repair. Neither is timed
-# as data at the functional period: test_mode is constant in every mode, and
-# scan_en in all but shift, whose 10 ns the shift constraints time.
+# for setup at the functional period: test_mode is constant in every mode, and
+# scan_en changes only in shift, whose constraints time it as data at 10 ns.
 $(FLOW_OUT)/$(1)/free.sdc: $(FLOW_DIR)/constraints/$(1)_func.sdc
 	@mkdir -p $$(@D)
 	grep -v '^set_case_analysis' $$< > $$@

@@ -2,8 +2,9 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# shift holds test mode and the scan enable high
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# shift holds test mode high. scan_en stays free, so that its changes between
+# shift and capture are timed as data against the shift period
+set_case_analysis 1 [get_ports test_mode]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -18,8 +18,9 @@ set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks axi_clk] -hold
 set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks core_clk] -setup 135
 set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks core_clk] -hold 8
 
-# shift holds test mode and the scan enable high
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# shift holds test mode high. scan_en stays free, so that its changes between
+# shift and capture are timed as data against the shift period
+set_case_analysis 1 [get_ports test_mode]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
