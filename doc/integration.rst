@@ -207,6 +207,14 @@ every chain through the routed netlists at 100 MHz and checks that no SRAM
 enable rises meanwhile. A pattern needs 327 shift cycles, and each chain holds
 flops of one clock domain.
 
+scan_en is timed as data in shift mode, with a budget of 5,000 ps after a
+shift clock edge at the block's pin. On the layout of make signoff at
+4f47dad it misses the next edge by 3.126 ns at SS and 0.419 ns at TT, and
+meets it at FF (+1.003 ns), so it needs two shift cycles to settle. scan_en must fall at least two shift cycles
+(20 ns) ahead of the capture clocks, and after the last capture clock it must
+rise two shift cycles ahead of the first shift edge. The partition alone
+meets the budget with 1.50 ns to spare.
+
 The scan flop (SDFHx1) has only an inverted output. The data therefore
 alternate in polarity along a chain, and a chain of odd length inverts. In
 test mode each SRAM wrapper loads its read register with its write data, so
@@ -316,7 +324,7 @@ Open items
 ==========
 
 The partition is signed off and the top is not. Each item in the table stands
-open in signoff/pending, with the figures of the make signoff at 224784c.
+open in signoff/pending, with the figures of the make signoff at 4f47dad.
 
 .. list-table::
    :header-rows: 1
@@ -324,18 +332,27 @@ open in signoff/pending, with the figures of the make signoff at 224784c.
 
    * - Item
      - What it means for the chip
-   * - north port-register skew
-     - 22 of the 257 port registers on the north edge are clocked up to
-       79.1 ps after the mean clock arrival of the block at SS, against
-       56 ps. Their outputs still meet the budgets of the Interface manual in
-       sign-off, and the top's timing model includes the delay.
+   * - port-register skew
+     - 8 of the 257 core_clk port registers are clocked more than 56 ps
+       from the mean clock arrival of the block at SS, up to 71.1 ps after
+       it (the core reset's first register). TT and FF are within.
+   * - hold at the top
+     - One endpoint misses hold by 5.3 ps at SS (a descriptor input of port
+       0) and one by 2.0 ps at FF (a scan path in the control hand-off).
+   * - scan enable
+     - scan_en needs two shift cycles to settle (section Test), against one
+       that its 5,000 ps budget implies.
+   * - slew on scan outputs
+     - Seven pins on the scan outputs of partitions 2 and 3 reach up to
+       409 ps of slew at SS against 320 ps. Shift runs at 100 MHz, so the
+       timing of those paths is met.
    * - top clock tree
-     - The tree has 727.7 ps of insertion delay to the latest register at
-       SS, 187.1 ps of register skew and 4,663 hold buffers, against goals
+     - The tree has 727.5 ps of insertion delay to the latest register at
+       SS, 164.0 ps of register skew and 4,834 hold buffers, against goals
        of about 600 ps, 60 ps and 1,500. Setup is met with them at every
        corner, but they cost area and clock power.
    * - size
-     - The block has 131,349 placed cells against about 109,000. The excess
+     - The block has 131,744 placed cells against about 109,000. The excess
        comes from the partition size at the lowest allowed sublist count and
        from the hold buffers of the top.
    * - capacity and merges
@@ -346,9 +363,6 @@ open in signoff/pending, with the figures of the make signoff at 224784c.
      - All flops of a partition sit behind its root gate, and 82.3% of them
        also sit behind a register-group gate. The block as a whole gates
        98.6%.
-   * - top ECO
-     - The ECO stage of the top changes cell flavours only and adds no
-       buffer. A late hold fix at the top therefore needs a new route.
    * - router recheck
      - The router's check of a finished database reports markers that come
        from its tiling. None of them stays when checked in a window of its

@@ -133,14 +133,14 @@ flags and control.
 The top's synthesized logic lies 2% under its estimate. The block as placed
 does not meet the sum of the estimates, because of the partitions' size and
 of the cells that placement and clock building add. The table below counts
-the cells by name in the final netlists of the make signoff at 224784c
-(runs/make_signoff_224784c.rst). The top's hold buffers are the largest
+the cells by name in the final netlists of the make signoff at 4f47dad
+(runs/make_signoff_4f47dad.rst). The top's hold buffers are the largest
 difference after the partitions, and the table Top hold buffers gives the
-paths that they serve. Scan shift paths take 2,097 of them. A shift path
+paths that they serve. Scan shift paths take 2,172 of them. A shift path
 has no logic, so a chain neighbour clocked later than its predecessor by more
 than the flop's clock-to-output needs a buffer, and the top's register
-arrivals spread over 187.1 ps at SS. Paths between the two clocks take
-another 665, against an inter-clock hold uncertainty of up to 108 ps.
+arrivals spread over 164.0 ps at SS. Paths between the two clocks take
+another 669, against an inter-clock hold uncertainty of up to 108 ps.
 
 .. list-table:: Cells of each level (taps and fill aside)
    :header-rows: 1
@@ -152,27 +152,27 @@ another 665, against an inter-clock hold uncertainty of up to 108 ps.
      - pifo_top
    * - synthesized logic, flops and clock gates
      -
-     - 24,144
-     - 15,889
+     - 24,172
+     - 15,979
    * - repair and port buffers
      -
-     - 2,074
-     - 2,484
+     - 2,072
+     - 2,475
    * - clock tree and register-group gate copies
      -
-     - 390
-     - 425
+     - 392
+     - 424
    * - hold buffers
      -
-     - 364
-     - 4,663
+     - 372
+     - 4,834
    * - placed, each
      - 23,000 / 17,000
-     - 26,972
-     - 23,461
+     - 27,008
+     - 23,712
    * - whole block (four partitions and the top)
      - about 109,000
-     - 131,349
+     - 131,744
      -
 
 .. list-table:: Top hold buffers by the path that they serve
@@ -182,19 +182,21 @@ another 665, against an inter-clock hold uncertainty of up to 108 ps.
    * - Path
      - Buffers
    * - scan shift, core_clk / axi_clk
-     - 1,888 / 209
+     - 1,924 / 248
    * - core_clk to core_clk
-     - 1,127
+     - 1,256
    * - core_clk to an SRAM
-     - 391
+     - 411
    * - axi_clk to core_clk
-     - 393
+     - 380
    * - axi_clk to axi_clk
-     - 320
+     - 291
    * - core_clk to axi_clk
-     - 272
+     - 289
    * - partition outputs to core_clk
-     - 63
+     - 34
+   * - core_clk to partition inputs
+     - 1
 
 .. list-table:: Synthesis
    :header-rows: 1
@@ -205,7 +207,7 @@ another 665, against an inter-clock hold uncertainty of up to 108 ps.
    * - partition cells after synthesis
      - 26,926
    * - top cells after synthesis (partitions excluded)
-     - 16,660
+     - 16,719
    * - control flops
      - 161 on axi_clk, about 550 on core_clk
 
@@ -941,18 +943,19 @@ traffic enables none of its three macros.
      - Power
      - Share of full load
    * - full load (all ports, minimum packets, random ranks)
-     - 28.78 mW
+     - 28.82 mW
      - 100%
    * - idle (clocks running, no traffic)
-     - 3.43 mW
-     - 11.9%
+     - 3.40 mW
+     - 11.8%
    * - one port at full rate, others idle
-     - 9.71 mW
-     - 33.7%
+     - 9.68 mW
+     - 33.6%
 
-The measured figures come from make power in the make signoff of release 1.0
-and repeat in the make signoff at 224784c (runs/power_ir.rst, with the power of each part of the tree and the SRAM
-duty).
+The measured figures come from make power in the make signoff at 4f47dad
+(runs/make_signoff_4f47dad.rst). runs/power_ir.rst gives the power of each
+part of the tree and the SRAM duty for release 1.0, whose figures differ by
+under 1%.
 
 Macro power is taken as 2.0 mW per fakeram7_64x256 and 3.5 mW per
 fakeram7_2048x39 at full enable, scaled by the enable duty that the workload
@@ -972,8 +975,12 @@ below), which is placed in R0 or MY only. With 4.72 um above and below it
 for edge rows and pin access, the height is 176.04 um, and the width is 5 x
 176.04 = 880.20 um (154,950 um2). The core lies 2.16 um inside the die.
 
-The RTL is frozen at commit a4293c1, and the outline with it. Later changes
-to the frozen design are made as ECOs.
+The outline was fixed with the first RTL freeze at commit a4293c1. The
+functional changes of commit ae3c7d7 (tag refresh by every flow-table write,
+one ECC count with the tag sweep, write readies after a write response) were
+laid out anew rather than patched into that layout, so the RTL is frozen at
+ae3c7d7 with the same outline. Later changes to the frozen design are made as
+ECOs.
 
 .. list-table:: Macro and partition sizes
    :header-rows: 1
@@ -1006,10 +1013,10 @@ edge between the flow table's keep-out and the partition. Its dequeue pins
 lie on the north edge at the east end of the column west of the partition,
 on every second M5 track, and the 20 registers that the dequeue ports reach
 are placed in that column. Pins are on M4 and M5, and 4 um in front of each
-flow table's pin edge is kept free of cells. The make signoff at 224784c, whose
-figures this specification gives, still had the dequeue pins over the
-partition and their registers in the strip (runs/north_ports.rst gives the
-new floorplan's figures at global route).
+flow table's pin edge is kept free of cells. Because the strip holds no
+buffer, a wire that runs along it crosses the partition unbuffered, and the
+scan outputs of partitions 2 and 3 reach up to 409 ps of slew there
+(runs/make_signoff_4f47dad.rst).
 
 Partition area
 --------------
@@ -1479,8 +1486,9 @@ top's workload run.
      - Result
    * - setup and hold in every mode (section Timing budgets)
      - closed
-     - partition: setup +10.9 ps (SS), hold +9.8 ps (FF). Top: setup
-       +44.6 ps (SS), hold +0.4 ps (SS), +9.3 ps (TT) and +0.2 ps (FF)
+     - partition: setup +13.0 ps (SS), hold +10.0 ps (FF), shift setup
+       +1.50 ns (SS). Top: setup +27.5 ps (SS), hold -5.3 ps (SS), +9.0 ps
+       (TT) and -2.0 ps (FF), shift setup -3.126 ns (SS, scan_en)
    * - cycles between accepted operations at each port, full load
      - 3 (bench figure cycles_per_packet)
      - met (section Verification)
@@ -1489,7 +1497,7 @@ top's workload run.
      - met (section Verification)
    * - SLVT share of cells
      - at most 28%
-     - 0.02% (21 of 131,349 cells)
+     - 0.005% (6 of 131,744 cells)
    * - flops behind clock gates
      - at least 92%
      - met (section Power)
@@ -1509,13 +1517,13 @@ top's workload run.
      - 2.0% at the top, 0.4% in a partition
      - met (section Power grid and bumps)
 
-The results above come from the make signoff of commit 224784c in a clean
-clone with an empty build folder (runs/make_signoff_224784c.rst), by the
-signoff command and the make targets that the README lists. The partition is
-signed off. The top meets setup and hold, but the north port registers' skew
-stays open, so the design is not signed off. The last release, 1.0 (commit
-5a84482, runs/release_1_0.rst), missed hold at SS by 7.7 ps behind
-scan_in[65] as well.
+The results above come from the make signoff of commit 4f47dad
+(runs/make_signoff_4f47dad.rst), by the signoff command and the make targets
+that the README lists. The partition is signed off. The top misses hold by
+5.3 ps at SS and 2.0 ps at FF at one endpoint each, scan_en setup in shift,
+the slew limit on seven scan-output pins and port-register skew at SS, so the
+design is not signed off. The last release, 1.0 (commit 5a84482,
+runs/release_1_0.rst), missed hold at SS by 7.7 ps behind scan_in[65].
 
 The routed top is repaired in two steps. Cell swaps come first and keep the
 routing. Setup misses take a faster threshold-voltage flavour, up to SLVT, and

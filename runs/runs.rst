@@ -597,3 +597,27 @@ the named stage. A dash means the stage was not reached.
      - 0
      - 3,804 (final, own cells)
      - make_signoff_224784c.rst
+
+   * - make signoff of the functional ECO laid out anew, north-port floorplan, scan_en timed in shift
+     - 4f47dad
+     - pifo_partition
+     - GDS, sign-off (SIGNOFF PASS)
+     - +13.0 (sign-off)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 3,778 (final, own cells)
+     - make_signoff_4f47dad.rst
+
+   * - same run
+     - 4f47dad
+     - pifo_top
+     - GDS, sign-off (SIGNOFF FAIL: slack, electrical; clocks open)
+     - +27.5 (sign-off, func); -3,126.2 (shift, scan_en)
+     - 0 (func)
+     - -5.3 (SS), -2.0 (FF)
+     - 0
+     - 0
+     - 3,829 (final, own cells)
+     - make_signoff_4f47dad.rst
