@@ -17,9 +17,19 @@ proc location_of {inst} {
   return [lmap value [$inst getLocation] {expr {double($value) / $units}}]
 }
 
+# Once the tree is routed, the nets that changed are routed again first. The
+# route estimate leaves edited nets marked stale, and the next insert_buffer
+# then stops with EST-0104, so a placement estimate clears them beforehand.
 proc clock_parasitics {} {
   read_sdc $::env(SDC)
-  estimate_parasitics -placement
+  if {[info exists ::clock_routes] && $::clock_routes} {
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 # the mean arrival at a pin, from its latest arrival (slow corner) less the late
@@ -148,14 +158,26 @@ proc split_leaves {reach block_reach radius} {
 # time while every register below it stays late and the move gains time; a
 # parent left without loads is removed. A register-group gate stays with its
 # registers, and the climb starts at its driver.
-proc register_offsets {clock} {
-  set mean [mean_clock_arrival $clock slow]
+proc register_offsets {clock {corners slow}} {
+  foreach corner $corners {
+    set mean($corner) [mean_clock_arrival $clock $corner]
+  }
   set offsets [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    dict set offsets [get_full_name $pin] [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict set offsets [get_full_name $pin] [lmap corner $corners {
+      expr {[sta::time_sta_ui [dict get $times $corner]] - $mean($corner)}}]
     set ::register_pin([get_full_name $pin]) $pin
   }
   return $offsets
+}
+
+# the latest and the earliest offset of each register over the corners
+proc latest {offsets names} {
+  return [lmap name $names {tcl::mathfunc::max {*}[dict get $offsets $name]}]
+}
+
+proc earliest {offsets names} {
+  return [lmap name $names {tcl::mathfunc::min {*}[dict get $offsets $name]}]
 }
 
 proc input_pin {cell} {
@@ -226,7 +248,7 @@ proc move_input {cell net} {
   connect_pin $net $pin
 }
 
-proc pull_in_late {clock late early {only {}}} {
+proc pull_in_late {clock late early {only {}} {corners slow}} {
   set candidates [dict create]
   foreach name $only {
     dict set candidates $name 1
@@ -235,9 +257,10 @@ proc pull_in_late {clock late early {only {}}} {
   set tried {}
   for {set round 0} {$round < 40} {incr round} {
     clock_parasitics
-    set offsets [register_offsets $clock]
+    set offsets [register_offsets $clock $corners]
     set moved 0
-    foreach entry [lsort -real -decreasing -index 1 [lmap {name offset} $offsets {list $name $offset}]] {
+    foreach entry [lsort -real -decreasing -index 1 [lmap name [dict keys $offsets] offset [latest $offsets [dict keys $offsets]] {
+        list $name $offset}]] {
       lassign $entry name offset
       if {$offset <= $late} {
         break
@@ -255,7 +278,7 @@ proc pull_in_late {clock late early {only {}}} {
           break
         }
         set cone [cone_registers $branch $offsets]
-        set before [lmap register $cone {dict get $offsets $register}]
+        set before [latest $offsets $cone]
         if {![llength $cone] || [tcl::mathfunc::min {*}$before] <= $late} {
           set branch $parent
           continue
@@ -270,10 +293,10 @@ proc pull_in_late {clock late early {only {}}} {
         set to [get_nets -of_objects [input_pin $parent]]
         move_input $branch $to
         clock_parasitics
-        set trial [register_offsets $clock]
-        set after [lmap register $cone {dict get $trial $register}]
+        set trial [register_offsets $clock $corners]
+        set after [latest $trial $cone]
         if {[tcl::mathfunc::max {*}$after] < [tcl::mathfunc::max {*}$before] - 5.0
-            && [tcl::mathfunc::min {*}$after] > -$early} {
+            && [tcl::mathfunc::min {*}[earliest $trial $cone]] > -$early} {
           puts [format "pull in %s from %s to %s: %d registers %+.1f to %+.1f ps" [get_full_name $branch] \
             [get_full_name $from] [get_full_name $to] [llength $cone] \
             [tcl::mathfunc::max {*}$before] [tcl::mathfunc::max {*}$after]]
@@ -354,12 +377,13 @@ proc port_offsets {offsets} {
   return $found
 }
 
-proc push_out_early {clock early} {
+proc push_out_early {clock early {corners slow}} {
   set count 0
   for {set round 0} {$round < 4} {incr round} {
     clock_parasitics
     set groups [dict create]
-    dict for {name offset} [port_offsets [register_offsets $clock]] {
+    set offsets [port_offsets [register_offsets $clock $corners]]
+    foreach name [dict keys $offsets] offset [earliest $offsets [dict keys $offsets]] {
       if {$offset < -$early} {
         dict lappend groups [get_full_name [get_nets -of_objects [get_pins $name]]] [list $name $offset]
       }
@@ -384,9 +408,10 @@ proc push_out_early {clock early} {
     }
   }
   clock_parasitics
-  set left [dict values [port_offsets [register_offsets $clock]]]
+  set offsets [port_offsets [register_offsets $clock $corners]]
+  set names [dict keys $offsets]
   puts [format "push out: %d delay buffers; %d port registers from %+.1f to %+.1f ps" $count \
-    [llength $left] [tcl::mathfunc::min {*}$left] [tcl::mathfunc::max {*}$left]]
+    [llength $names] [tcl::mathfunc::min {*}[earliest $offsets $names]] [tcl::mathfunc::max {*}[latest $offsets $names]]]
 }
 
 source $::env(FLOW_DIR)/clone_gates.tcl
@@ -415,12 +440,6 @@ if {$::env(TOP_CLOCK) in {tree columns}} {
   clock_parasitics
   split_leaves 25.0 8.0 20.0
   pull_in_late core_clk 50.0 50.0
-
-  # Port registers must stay within 56 ps of the mean at every corner, and the
-  # north ones came out up to 16 ps later at global route than here, so their
-  # branches move up from 25 ps.
-  pull_in_late core_clk 25.0 40.0 [port_registers]
-  push_out_early core_clk 40.0
   clock_parasitics
   set registers [mean_clock_arrival core_clk slow]
   puts [format "core_clk registers %.1f ps, partition view latency %.1f ps" $registers $internal]
@@ -451,6 +470,31 @@ if {$::env(TOP_CLOCK) in {tree columns}} {
       clock_parasitics
     }
     puts [format "%s registers at %.1f ps after %d delay buffers" [$inst getName] $arrival $count]
+  }
+
+  # Port registers must stay within 56 ps of the mean at every corner. On
+  # placement parasitics their offsets here came out up to 30 ps off those at
+  # global route, because the router lays the tree on M4 and M5 and the trunk
+  # slows most toward the east end. A global route here agrees with the later
+  # one within 3 ps, so the port registers are trimmed on its parasitics, to
+  # 35 ps at both corners.
+  detailed_placement
+  foreach {layers adjustment} $::env(ROUTING_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  pin_access
+  global_route -congestion_iterations 50
+  global_route -start_incremental
+  set ::clock_routes 1
+  pull_in_late core_clk 35.0 35.0 [port_registers] {slow fast}
+  push_out_early core_clk 35.0 {slow fast}
+  global_route -end_incremental
+  set ::clock_routes 0
+  clock_parasitics
+
+  # the route stage routes afresh
+  foreach net [$block getNets] {
+    $net clearGuides
   }
 }
 

@@ -76,6 +76,7 @@ pifo_top_RAM_LIBS := $(call ram_lib,fakeram7_2048x39) $(call ram_lib,fakeram7_64
 pifo_top_MACRO_LIBS := $(pifo_top_RAM_LIBS) $(ABSTRACT_LIB)
 pifo_top_SIGNAL_LAYERS := M2-M7
 pifo_top_CLOCK_LAYERS := M4-M7
+pifo_top_ROUTING_ADJUSTMENT := M2-M7 0.25
 pifo_top_IMAGE_HEIGHT := 400
 
 # clock tree, routing and stream-out
@@ -110,7 +111,8 @@ export COLUMN_GATES := ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICG
 export COLUMN_GROUP_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export COLUMN_GATE_SLEW := 60
 pifo_top_CLOCK_SETTINGS := $(TOP_CLOCK) $(if $(filter tree columns,$(TOP_CLOCK)),$(TREE_STAGE_UM) $(TREE_CONTROL_EXTRA) $(TAP_BUFFERS)) \
-  $(if $(filter columns,$(TOP_CLOCK)),$(COLUMN_LEVELS) $(COLUMN_LEAF_REACH) $(COLUMN_LEAF_BUFFER) $(COLUMN_LEAF_BUFFERS) $(COLUMN_GATES) $(COLUMN_GROUP_BUFFERS) $(COLUMN_GATE_SLEW))
+  $(if $(filter columns,$(TOP_CLOCK)),$(COLUMN_LEVELS) $(COLUMN_LEAF_REACH) $(COLUMN_LEAF_BUFFER) $(COLUMN_LEAF_BUFFERS) $(COLUMN_GATES) $(COLUMN_GROUP_BUFFERS) $(COLUMN_GATE_SLEW)) \
+  $(pifo_top_ROUTING_ADJUSTMENT)
 export HOLD_MARGIN := 12
 export SETUP_REPAIR_TNS := 0
 export MACRO_CLOCK_GATE := ICGx8DC
@@ -163,7 +165,6 @@ pifo_top_SWAP_FILL := FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 pifo_top_GR_REPAIR := GR_SLEW_MARGIN=15 PORT_HOLD_MARGIN=32 GR_HOLD_MARGIN=20
 
 pifo_top_FAST_MACRO_LIBS := $(pifo_top_RAM_LIBS) $(PARTITION_OUT)/views/pifo_partition_ff.lib
-pifo_top_ROUTING_ADJUSTMENT := M2-M7 0.25
 pifo_top_GDS := $(CELL_GDS) $(pifo_top_SWAP_GDS) $(PARTITION_OUT)/final.gds
 
 # the checksum file is rewritten only when the inputs or settings change, so a

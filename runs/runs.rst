@@ -597,3 +597,29 @@ the named stage. A dash means the stage was not reached.
      - 0
      - 3,804 (final, own cells)
      - make_signoff_224784c.rst
+
+   * - make signoff build, read at global route (4 of 257 port registers over
+       56 ps at SS, 14 at TT, 20 at FF)
+     - 4f47dad
+     - pifo_top
+     - global route
+     - +0.5
+     - 0
+     - +10.5 (FF)
+     - 0
+     - \-
+     - not read
+     - north_port_clock.rst
+
+   * - same placement, port registers trimmed on a global route in the
+       clock-tree stage (no port register over 45 ps at SS, TT or FF)
+     - 4f47dad + routed port trim
+     - pifo_top
+     - global route
+     - -0.3
+     - -0.3
+     - +4.8 (FF)
+     - 0
+     - \-
+     - not read
+     - north_port_clock.rst
