@@ -1245,14 +1245,17 @@ the partitions, whose gates stood up to 113 um from their leaf buffers,
 arrived 97 ps after the mean in the routed top. A branch buffer whose
 registers all arrive more than 50 ps after the mean at SS moves up one level
 while that gains at least 5 ps, and for the registers of a group gate the
-climb starts at the gate's driver. Port registers still more than 25 ps
-after the mean at SS then climb again on their own, because the column's
-dequeue groups came out up to 16 ps later at global route than at the tree.
-Every register on a port path that
-arrives more than 40 ps before the mean at SS gets a delay buffer, because
-sign-off holds port registers within 5% of the period of the mean at every
-corner. axi_clk is then delayed at its pin until its registers lead the
+climb starts at the gate's driver. axi_clk is then delayed at its pin until its registers lead the
 core_clk registers as section Clocks, resets and modes states.
+
+Sign-off holds port registers within 5% of the period of the mean at every
+corner. On placement parasitics their offsets came out up to 30 ps off those
+of global route, so with the trunk the stage then routes the tree globally
+and trims the port registers on those parasitics at SS and FF together. A
+branch whose port registers arrive more than 35 ps after the mean climbs
+toward its tap, and a port register more than 35 ps before the mean gets a
+delay buffer. The guides are cleared afterwards, and the route stage routes
+afresh (runs/north_port_clock.rst).
 
 The top's global-route repair keeps margins for what its last legalisation,
 the reroute and detailed routing cost. Hold is repaired with 20 ps of margin

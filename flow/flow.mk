@@ -76,6 +76,13 @@ pifo_top_RAM_LIBS := $(call ram_lib,fakeram7_2048x39) $(call ram_lib,fakeram7_64
 pifo_top_MACRO_LIBS := $(pifo_top_RAM_LIBS) $(ABSTRACT_LIB)
 pifo_top_SIGNAL_LAYERS := M2-M7
 pifo_top_CLOCK_LAYERS := M4-M7
+
+# scan_en reaches every scan flop of the top and, through the partitions' pins,
+# theirs. The shift constraints give it 5,000 ps of the 10 ns period after its
+# pin, and five functional cycles less its functional input delay (560 ps) come
+# to the same, so repair builds its fan-out tree to that budget instead of a
+# chain of buffers. The partition's own tree meets its shift budget as it is.
+pifo_top_SCAN_EN_CYCLES := 5
 pifo_top_ROUTING_ADJUSTMENT := M2-M7 0.25
 pifo_top_IMAGE_HEIGHT := 400
 
@@ -236,15 +243,18 @@ $(FLOW_OUT)/$(1)/pdn.odb: $(FLOW_OUT)/$(1)/pdn.hash
 # the test controls stay free of case analysis in the flow, so that their
 # fan-out trees are buffered and shift paths get hold repair. Neither is timed
 # for setup at the functional period: test_mode is constant in every mode, and
-# scan_en changes only in shift, whose constraints time it as data at 10 ns.
+# scan_en changes only in shift, whose constraints time it as data at 10 ns. A
+# level that sets SCAN_EN_CYCLES has scan_en timed over that many functional
+# cycles instead, so that repair works to its shift budget.
 $(FLOW_OUT)/$(1)/free.sdc: $(FLOW_DIR)/constraints/$(1)_func.sdc
 	@mkdir -p $$(@D)
 	grep -v '^set_case_analysis' $$< > $$@
 
-$(FLOW_OUT)/$(1)/flow.sdc: $(FLOW_OUT)/$(1)/free.sdc
+$(FLOW_OUT)/$(1)/flow.sdc: $(FLOW_OUT)/$(1)/free.sdc $(FLOW_DIR)/flow.mk
 	cp $$< $$@
 	echo 'set_false_path -from [get_ports test_mode]' >> $$@
-	echo 'set_false_path -setup -from [get_ports scan_en]' >> $$@
+$(if $($(1)_SCAN_EN_CYCLES),	echo 'set_multicycle_path -setup $($(1)_SCAN_EN_CYCLES) -from [get_ports scan_en]' >> $$@
+	echo 'set_multicycle_path -hold $(shell echo $$(($($(1)_SCAN_EN_CYCLES) - 1))) -from [get_ports scan_en]' >> $$@,	echo 'set_false_path -setup -from [get_ports scan_en]' >> $$@)
 
 $(FLOW_OUT)/$(1)/global_place.hash: FORCE $(FLOW_OUT)/$(1)/pdn.odb $(FLOW_OUT)/$(1)/flow.sdc
 	$$(call checksum,$(FLOW_OUT)/$(1)/pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_OUT)/$(1)/flow.sdc,$(PLACE_DENSITY))

@@ -647,3 +647,17 @@ the named stage. A dash means the stage was not reached.
      - \-
      - not read
      - north_port_clock.rst
+
+   * - scan_en timed at the top over five functional cycles in the flow's
+       constraints, read at placement in shift mode (-2,890.1 ps before on
+       the same synthesis)
+     - 4f47dad + scan_en cycles
+     - pifo_top
+     - detailed placement
+     - +68.1 (func); +1,286.7 (shift)
+     - 0 (func)
+     - -24.3 (ideal clocks)
+     - \-
+     - \-
+     - not read
+     - make_signoff_4f47dad.rst
