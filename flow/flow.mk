@@ -82,6 +82,8 @@ pifo_top_CLOCK_LAYERS := M4-M7
 # pin, and five functional cycles less its functional input delay (560 ps) come
 # to the same, so repair builds its fan-out tree to that budget instead of a
 # chain of buffers. The partition's own tree meets its shift budget as it is.
+# Both multipliers count cycles of the capturing clock: with the default
+# (launching clock) for hold, the axi_clk flops' hold check moved to 4.48 ns.
 pifo_top_SCAN_EN_CYCLES := 5
 pifo_top_ROUTING_ADJUSTMENT := M2-M7 0.25
 pifo_top_IMAGE_HEIGHT := 400
@@ -253,8 +255,8 @@ $(FLOW_OUT)/$(1)/free.sdc: $(FLOW_DIR)/constraints/$(1)_func.sdc
 $(FLOW_OUT)/$(1)/flow.sdc: $(FLOW_OUT)/$(1)/free.sdc $(FLOW_DIR)/flow.mk
 	cp $$< $$@
 	echo 'set_false_path -from [get_ports test_mode]' >> $$@
-$(if $($(1)_SCAN_EN_CYCLES),	echo 'set_multicycle_path -setup $($(1)_SCAN_EN_CYCLES) -from [get_ports scan_en]' >> $$@
-	echo 'set_multicycle_path -hold $(shell echo $$(($($(1)_SCAN_EN_CYCLES) - 1))) -from [get_ports scan_en]' >> $$@,	echo 'set_false_path -setup -from [get_ports scan_en]' >> $$@)
+$(if $($(1)_SCAN_EN_CYCLES),	echo 'set_multicycle_path -setup -end $($(1)_SCAN_EN_CYCLES) -from [get_ports scan_en]' >> $$@
+	echo 'set_multicycle_path -hold -end $(shell echo $$(($($(1)_SCAN_EN_CYCLES) - 1))) -from [get_ports scan_en]' >> $$@,	echo 'set_false_path -setup -from [get_ports scan_en]' >> $$@)
 
 $(FLOW_OUT)/$(1)/global_place.hash: FORCE $(FLOW_OUT)/$(1)/pdn.odb $(FLOW_OUT)/$(1)/flow.sdc
 	$$(call checksum,$(FLOW_OUT)/$(1)/pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_OUT)/$(1)/flow.sdc,$(PLACE_DENSITY))

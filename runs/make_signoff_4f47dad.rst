@@ -71,7 +71,17 @@ functional cycles (5 x 1,119.9 ps less its 560 ps input delay, 5,040 ps, the
 shift budget of 5,000 ps at the pin), with hold kept at the launching edge.
 On the same synthesis, at placement with ideal clocks, the shift report of
 the flow went from -2,890.1 to +1,286.7 ps, and func setup read +68.1 ps.
-It has not been routed.
+
+The first build of that change through the clock tree read -4,459.6 ps of
+hold after the tree, at the scan-enable pins of the axi_clk flops
+(u_control.req_write, SE). scan_en is timed against core_clk, and for a path
+into axi_clk the setup multiplier counts axi_clk cycles while the hold
+multiplier, by default, counts core_clk cycles, so the hold check landed
+4.48 ns after the launching edge. Both multipliers now count the capturing
+clock (-end). Built again from placement, the tree stage read -95.6 ps of
+hold at SS and -75.6 ps at FF before its repair, against -103.2 and
+-83.8 ps in this run, and setup -174.0 ps against -209.1 ps. Nothing later
+than the tree stage was run.
 
 Slew on the scan outputs
 ------------------------

@@ -661,3 +661,16 @@ the named stage. A dash means the stage was not reached.
      - \-
      - not read
      - make_signoff_4f47dad.rst
+
+   * - the same with both scan_en multipliers on the capturing clock, built
+       from placement through the clock tree (before the tree stage's repair)
+     - 4f47dad + scan_en cycles (-end)
+     - pifo_top
+     - clock tree built
+     - -174.0
+     - -1,458.2
+     - -95.6 (SS), -75.6 (FF)
+     - \-
+     - \-
+     - not read
+     - make_signoff_4f47dad.rst
