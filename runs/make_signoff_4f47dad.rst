@@ -80,7 +80,9 @@ multiplier, by default, counts core_clk cycles, so the hold check landed
 4.48 ns after the launching edge. Both multipliers now count the capturing
 clock (-end). Built again from placement, the tree stage read -95.6 ps of
 hold at SS and -75.6 ps at FF before its repair, against -103.2 and
--83.8 ps in this run, and setup -174.0 ps against -209.1 ps. Nothing later
+-83.8 ps in this run, and setup -174.0 ps against -209.1 ps. After the tree
+stage's repair it read setup +6.3 ps at SS and hold +12.8 ps at SS and
++10.4 ps at FF, against -120.1, +12.4 and +3.6 ps in this run. Nothing later
 than the tree stage was run.
 
 Slew on the scan outputs
