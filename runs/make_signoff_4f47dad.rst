@@ -5,9 +5,9 @@ This run is the make signoff of commit 4f47dad, the first layout of the RTL
 frozen at ae3c7d7 (tag refresh by every flow-table write, one ECC count with
 the tag sweep, write readies after a write response) and the first routed
 build of the north-port floorplan (runs/north_ports.rst). The shift
-constraints of both levels now time scan_en as data. It ran in a clone with a
-build folder that was empty at the start of the session, on 2026-12-24 from
-21:49 to 00:45 UTC. The partition's stages had been built an hour earlier in
+constraints of both levels now time scan_en as data. It ran in a clone whose
+build folder began empty at 20:50 UTC, on 2026-12-24 from 21:49 to
+00:45 UTC. The partition's stages had been built an hour earlier in
 the same folder from commit 9d2935d, whose partition inputs are the same
 file for file, so make reran only the partition's synthesis, which wrote the
 same netlist, and took the rest as built. The run is therefore not a release

@@ -45,9 +45,9 @@ runs/make_signoff_summary_4f47dad.txt). That commit lays out the RTL frozen at
 ae3c7d7, which mends three functional defects (a tag refresh lost to an AXI
 write, an ECC correction counted twice, a write ready one cycle late), with
 the north-port floorplan (runs/north_ports.rst) and shift constraints that
-time scan_en. Its build folder was empty at the start of the session, and the
-partition's stages had been built in it from 9d2935d, whose partition inputs
-are the same, so this run is not a release. make views and make views-check
+time scan_en. Its build folder began empty an hour before, when the
+partition's stages were built in it from 9d2935d, whose partition inputs are
+the same, so this run is not a release. make views and make views-check
 were not run on it.
 
 Since 4f47dad, two flow changes are judged before routing only. The top's
@@ -55,7 +55,8 @@ clock stage trims its port registers on a global route of the tree at SS and
 FF, which left none more than 45 ps from the mean at any corner at global
 route (runs/north_port_clock.rst). The top's flow constraints time scan_en
 against five functional cycles, which gave +1,286.7 ps of shift setup at
-placement against -2,890.1 ps (runs/make_signoff_4f47dad.rst).
+placement against -2,890.1 ps, and +6.3 ps of func setup after the tree
+stage (runs/make_signoff_4f47dad.rst).
 
 | release | commit | pifo_partition | pifo_top | record |
 |---|---|---|---|---|
