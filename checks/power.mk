@@ -17,6 +17,7 @@ IR_PARTITION_DB ?= build/flow/pifo_partition/final.odb
 IR_TOP_SPEF ?= $(POWER_TOP_SPEF)
 IR_PARTITION_SPEF ?= $(POWER_PARTITION_SPEF)
 IR_PARTITION_VIEW ?= build/flow/pifo_partition/views/pifo_partition_ss.lib
+IR_VIEW_COPY := $(POWER_OUT)/ir/pifo_partition_view.lib
 
 # bench runs, the window markers that they print, and the activity of each
 POWER_WORKLOADS := idle one_port workload
@@ -88,6 +89,14 @@ $(POWER_OUT)/lib/%.lib: $(POWER_KIT)/lib/NLDM/%.lib
 	awk '/internal_power *\( *\)/ { skip = 1; depth = 0 } \
 	  skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next } { print }' $< > $@
 
+# the view drives the partition's outputs by clock-to-output arcs, which
+# OpenSTA's activity propagation never crosses, so their annotated activity and
+# that of every top cell behind them went unused. The drop run reads a copy
+# that keeps the same tables on combinational arcs.
+$(IR_VIEW_COPY): $(IR_PARTITION_VIEW)
+	@mkdir -p $(@D)
+	sed 's/timing_type *: *rising_edge *;/timing_type : combinational;/' $< > $@
+
 # window markers come from the rtl, and the netlist run must print the same
 $(POWER_OUT)/rtl/pifo_tb: $(POWER_RTL) $(POWER_BENCH) $(POWER_CLOCK_GATE)
 	@mkdir -p $(@D)
@@ -149,10 +158,10 @@ power:
 	@cat $(POWER_OUT)/power_report.txt
 	@tail -1 $(POWER_OUT)/power_report.txt | grep -q '^CHECK power PASS$$'
 
-$(POWER_OUT)/ir/pifo_top/%/ir.log: $(POWER_OUT)/power_report.txt $(POWER_OUT)/ir/inputs.hash checks/ir.tcl
+$(POWER_OUT)/ir/pifo_top/%/ir.log: $(POWER_OUT)/power_report.txt $(POWER_OUT)/ir/inputs.hash $(IR_VIEW_COPY) checks/ir.tcl
 	@rm -f $@
 	@mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) LIBERTY="$(POWER_CELL_LIBERTY) $(POWER_MACRO_LIBERTY) $(IR_PARTITION_VIEW)" DB=$(IR_TOP_DB) SPEF=$(IR_TOP_SPEF) \
+	FLOW_HOME=$(FLOW_HOME) LIBERTY="$(POWER_CELL_LIBERTY) $(POWER_MACRO_LIBERTY) $(IR_VIEW_COPY)" DB=$(IR_TOP_DB) SPEF=$(IR_TOP_SPEF) \
 	  ACTIVITY=$(POWER_ACTIVITY_$*) SCOPE= \
 	  INSTANCE_POWER=$(POWER_OUT)/$*/ir_pifo_top.tsv FEED=bumps BUMPS=$(IR_BUMPS) SUPPLY_V=$(IR_SUPPLY_V) OUT=$(@D) \
 	  $(POWER_OPENROAD) checks/ir.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
