@@ -33,7 +33,9 @@ def bumps(path):
 # liberty power of one level's instances in the power check, which the drop run must repeat
 def expected_power(level, workload):
     folder = args.out / workload
-    total = float(re.search(r"^Total\s+[-+.\de]+\s+[-+.\de]+\s+[-+.\de]+\s+([-+.\de]+)\s", (folder / "power.rpt").read_text(), re.M).group(1))
+    # the groups in full precision, since the report's total keeps three digits
+    groups = [line.split("\t") for line in (folder / "groups.tsv").read_text().splitlines()[1:]]
+    total = sum(float(row[4]) for row in groups)
     table = [line.split("\t") for line in (folder / "instances.tsv").read_text().splitlines()[1:]]
     partitions = {row[0]: float(row[5]) for row in table if row[1] == "pifo_partition"}
     inside = {name: sum(float(row[5]) for row in table if row[0].startswith(name + "/")) for name in partitions}
@@ -62,7 +64,7 @@ for level, limit in (item.split(":") for item in args.level):
         liberty = re.search(r"^Total\s+[-+.\de]+\s+[-+.\de]+\s+[-+.\de]+\s+([-+.\de]+)\s", log, re.M)
         try:
             expected = expected_power(level, workload)
-        except (OSError, AttributeError, KeyError) as error:
+        except (OSError, AttributeError, KeyError, IndexError, ValueError) as error:
             failures.append(f"{level} {workload}: no power check figures ({error})")
             continue
         if not liberty or abs(float(liberty.group(1)) - expected) > args.tolerance * max(expected, 1e-9):

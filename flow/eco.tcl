@@ -9,6 +9,10 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layers adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+if {$::env(STRIP_LAYERS) ne ""} {
+  source $::env(FLOW_DIR)/strip_layers.tcl
+  close_strip_layers $::env(STRIP_MASTER) $::env(STRIP_LAYERS)
+}
 
 # timing on the routed wires, extracted in a session of its own
 read_spef -corner slow $::env(LEVEL_DIR)/routed.spef
@@ -54,7 +58,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement {*}$::env(LEGALISE_ARGS)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -88,6 +88,15 @@ pifo_top_SCAN_EN_CYCLES := 5
 pifo_top_ROUTING_ADJUSTMENT := M2-M7 0.25
 pifo_top_IMAGE_HEIGHT := 400
 
+# The strips north of the partitions hold no rows, and a 146 um scan net laid
+# on M2 across one read 409 ps of slew against 320. Global routing closes M2
+# and M3 there. Legalisation after repair may move a cell up to half a
+# partition (68 x 46 um), since a long-wire buffer placed over one has its
+# nearest rows beyond it.
+pifo_top_STRIP_LAYERS := M2 M3
+pifo_top_STRIP_MASTER := pifo_partition
+pifo_top_LEGALISE_ARGS := -max_displacement {70 50}
+
 # clock tree, routing and stream-out
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -151,6 +160,14 @@ pifo_partition_ECO_MARGINS := ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MAR
 TOP_ECO ?= buffers
 pifo_top_ECO_BUFFERS := $(if $(filter buffers,$(TOP_ECO)),,none)
 pifo_top_ECO_MARGINS := $(if $(filter buffers,$(TOP_ECO)),ECO_SLEW_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_REROUTE=all)
+# The reroute of every net moves hold by more than the ECO's margin: a port
+# net's detour of 11.8 fF went to 6.4 fF, and a new hold buffer's slew, timed
+# without wires, added 5.6 ps of hold time at its flop, so two endpoints that
+# the ECO left at +23.9 and +5 ps ended at -2.8 and -2.0 ps. A second pass
+# times the rerouted database on its own extraction and routes again only
+# the nets that it changes. Its hold margin covers the 2.5 ps by which
+# sign-off read that port path below the flow's own timing.
+pifo_top_ECO_SECOND := $(if $(filter buffers,$(TOP_ECO)),ECO_SLEW_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10)
 pifo_top_VT_REPAIR := VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3 VT_FAST_FLAVOURS="R L SL"
 pifo_top_SWAP_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 pifo_top_SWAP_SLOW := $(SL_SS_LIBERTY)
@@ -333,7 +350,8 @@ $(PARTITION_VIEWS) &: $(PARTITION_OUT)/views.hash
 define backend_rules
 $(1)_BACKEND_ENV = $$($(1)_ENV) SDC=$(FLOW_OUT)/$(1)/flow.sdc \
   SLOW_LIBERTY="$(SS_LIBERTY) $($(1)_MACRO_LIBS)" FAST_LIBERTY="$(FF_LIBERTY) $($(1)_FAST_MACRO_LIBS)" \
-  ROUTING_ADJUSTMENT="$($(1)_ROUTING_ADJUSTMENT)" GR_SLEW_MARGIN=0 PORT_HOLD_MARGIN=0 GR_HOLD_MARGIN=$(HOLD_MARGIN) $($(1)_GR_REPAIR)
+  ROUTING_ADJUSTMENT="$($(1)_ROUTING_ADJUSTMENT)" STRIP_LAYERS="$($(1)_STRIP_LAYERS)" STRIP_MASTER=$($(1)_STRIP_MASTER) \
+  LEGALISE_ARGS="$($(1)_LEGALISE_ARGS)" GR_SLEW_MARGIN=0 PORT_HOLD_MARGIN=0 GR_HOLD_MARGIN=$(HOLD_MARGIN) $($(1)_GR_REPAIR)
 # the eco and finish stages also time the flavours that swaps may bring in
 $(1)_LATE_ENV = $$($(1)_BACKEND_ENV) \
   SLOW_LIBERTY="$(SS_LIBERTY) $($(1)_MACRO_LIBS) $($(1)_SWAP_SLOW)" \
@@ -352,7 +370,7 @@ $(FLOW_OUT)/$(1)/cts.odb: $(FLOW_OUT)/$(1)/cts.hash
 	@grep -E '^(summary|clock|macro clock)' $(FLOW_OUT)/$(1)/cts.log
 
 $(FLOW_OUT)/$(1)/global_route.hash: FORCE $(FLOW_OUT)/$(1)/cts.odb
-	$$(call checksum,$(FLOW_OUT)/$(1)/cts.odb $(FLOW_DIR)/global_route.tcl $$($(1)_CORNER_FILES),$($(1)_ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(SETUP_REPAIR_TNS) $($(1)_GR_REPAIR))
+	$$(call checksum,$(FLOW_OUT)/$(1)/cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/strip_layers.tcl $$($(1)_CORNER_FILES),$($(1)_ROUTING_ADJUSTMENT) $($(1)_STRIP_LAYERS) $($(1)_LEGALISE_ARGS) $(HOLD_MARGIN) $(SETUP_REPAIR_TNS) $($(1)_GR_REPAIR))
 
 $(FLOW_OUT)/$(1)/global_route.odb: $(FLOW_OUT)/$(1)/global_route.hash
 	@echo "$(1): global route"
@@ -371,7 +389,7 @@ $(FLOW_OUT)/$(1)/routed.odb: $(FLOW_OUT)/$(1)/routed.hash
 
 # last repairs on the routed database, timed on its own extraction
 $(FLOW_OUT)/$(1)/eco.hash: FORCE $(FLOW_OUT)/$(1)/routed.odb | $($(1)_SWAP_SLOW) $($(1)_SWAP_FAST)
-	$$(call checksum,$(FLOW_OUT)/$(1)/routed.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/cut_spacing.tcl $$($(1)_CORNER_FILES) $$($(1)_SWAP_FILES),$($(1)_ECO_MARGINS) $(DROUTE_END_ITER) $(ROUTE_V1_SPACING) $($(1)_VT_REPAIR) $($(1)_ECO_BUFFERS))
+	$$(call checksum,$(FLOW_OUT)/$(1)/routed.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/cut_spacing.tcl $(FLOW_DIR)/strip_layers.tcl $$($(1)_CORNER_FILES) $$($(1)_SWAP_FILES),$($(1)_ECO_MARGINS) $($(1)_STRIP_LAYERS) $($(1)_LEGALISE_ARGS) $(DROUTE_END_ITER) $(ROUTE_V1_SPACING) $($(1)_VT_REPAIR) $($(1)_ECO_BUFFERS) $($(1)_ECO_SECOND))
 
 $(FLOW_OUT)/$(1)/eco.odb: $(FLOW_OUT)/$(1)/eco.hash
 	@echo "$(1): eco"
@@ -393,6 +411,15 @@ $(if $($(1)_VT_REPAIR),$(if $($(1)_ECO_BUFFERS),,	@rm -rf $(FLOW_OUT)/$(1)/eco_s
 	  || { tail -20 $(FLOW_OUT)/$(1)/eco.log; exit 1; }
 $(if $($(1)_VT_REPAIR),	@mv $(FLOW_OUT)/$(1)/eco_swapped/eco.odb $(FLOW_OUT)/$(1)/eco.odb
 )	@grep -E '^(summary|eco:)|Number of violations' $(FLOW_OUT)/$(1)/eco.log | tail -4
+)$(if $($(1)_ECO_SECOND),	@rm -rf $(FLOW_OUT)/$(1)/eco_second && mkdir -p $(FLOW_OUT)/$(1)/eco_second
+	@mv $(FLOW_OUT)/$(1)/eco.odb $(FLOW_OUT)/$(1)/eco_second/routed.odb
+	@$$($(1)_BACKEND_ENV) LEVEL_DIR=$(FLOW_OUT)/$(1)/eco_second $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(FLOW_OUT)/$(1)/eco_second_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1)/eco_second_extract.log; exit 1; }
+	@$$($(1)_LATE_ENV) LEVEL_DIR=$(FLOW_OUT)/$(1)/eco_second $($(1)_ECO_SECOND) \
+	  $(OPENROAD) -log $(FLOW_OUT)/$(1)/eco_second_session.log $(FLOW_DIR)/eco.tcl > $(FLOW_OUT)/$(1)/eco_second.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/$(1)/eco_second.log; exit 1; }
+	@mv $(FLOW_OUT)/$(1)/eco_second/eco.odb $(FLOW_OUT)/$(1)/eco.odb
+	@grep -E '^(summary|eco:)|Number of violations' $(FLOW_OUT)/$(1)/eco_second.log | tail -4
 )
 $(FLOW_OUT)/$(1)/final.hash: FORCE $(FLOW_OUT)/$(1)/eco.odb
 	$$(call checksum,$(FLOW_OUT)/$(1)/eco.odb $(FLOW_DIR)/finish.tcl $$($(1)_CORNER_FILES) $$($(1)_SWAP_FILES),$(FILL_CELLS) $($(1)_SWAP_FILL))

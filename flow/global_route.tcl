@@ -11,6 +11,10 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layers adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+if {$::env(STRIP_LAYERS) ne ""} {
+  source $::env(FLOW_DIR)/strip_layers.tcl
+  close_strip_layers $::env(STRIP_MASTER) $::env(STRIP_LAYERS)
+}
 
 # a route with overflow stops the flow here, with its congestion map kept
 set congestion $::env(LEVEL_DIR)/congestion.rpt
@@ -81,7 +85,7 @@ foreach pin $widened {
 }
 global_connect
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement {*}$::env(LEGALISE_ARGS)
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion
 
