@@ -674,3 +674,27 @@ the named stage. A dash means the stage was not reached.
      - \-
      - not read
      - make_signoff_4f47dad.rst
+
+   * - M2 and M3 closed over the strips, built from placement through
+       global route
+     - 1abe39d + strip closure (dc44a9d)
+     - pifo_top
+     - global route
+     - -4.6
+     - -6.6
+     - +31.4 (SS), +11.6 (FF)
+     - 0
+     - \-
+     - not read
+     - strip_layers.rst
+   * - second ECO pass on the ECO database of make signoff at 4f47dad
+     - 4f47dad + second pass (dc44a9d)
+     - pifo_top
+     - second ECO pass, extracted
+     - +26.6
+     - 0
+     - +9.2 (SS), +10.1 (FF)
+     - \-
+     - 0
+     - not read
+     - eco_second_pass.rst
