@@ -1014,9 +1014,10 @@ lie on the north edge at the east end of the column west of the partition,
 on every second M5 track, and the 20 registers that the dequeue ports reach
 are placed in that column. Pins are on M4 and M5, and 4 um in front of each
 flow table's pin edge is kept free of cells. Because the strip holds no
-buffer, a wire that runs along it crosses the partition unbuffered, and the
-scan outputs of partitions 2 and 3 reach up to 409 ps of slew there
-(runs/make_signoff_4f47dad.rst).
+buffer, a wire that crosses the partition there runs unbuffered, so global
+routing closes M2 and M3 over each strip, from a micron inside the partition
+to the die edge, and the crossings take M4 and M6. On M2 such a crossing of
+146 um read 409 ps of slew (runs/strip_layers.rst).
 
 Partition area
 --------------
@@ -1152,6 +1153,14 @@ and bumps.
 The first grid, with one M8 strap under each bump row, dropped 3.3% at the
 top. The meshes above were sized from that run and measured on the routed
 layout.
+
+The top's drop run places the power of each cell from the activity of the
+netlist simulation, and each partition and macro draws the power that make
+power found for it. It reads a copy of the partition's timing view in which
+the clock-to-output arcs are combinational, because OpenSTA does not carry
+annotated activity across a clock-to-output arc. With the view as written,
+the 1,024 top cells behind the partition outputs read no activity, and the
+top's cell power came out 3.6% below the power check at full load.
 
 Timing budgets
 ==============
@@ -1528,16 +1537,20 @@ the slew limit on seven scan-output pins and port-register skew at SS, so the
 design is not signed off. The last release, 1.0 (commit 5a84482,
 runs/release_1_0.rst), missed hold at SS by 7.7 ps behind scan_in[65].
 
-The routed top is repaired in two steps. Cell swaps come first and keep the
-routing. Setup misses take a faster threshold-voltage flavour, up to SLVT, and
-hold misses a slower one. A hold miss on cells that are already RVT takes the
-hold buffer HB2xp67 in place of a BUFx2, and a slew driver that is already
-SLVT a wider buffer, where the routed vias fit the new master's pins. The
-partition's buffer ECO then repairs slew with a 15% margin and setup and hold
-with 5 ps, and every net is routed again from its global-route guides. A
-buffer ECO that kept the other wires ended with 720 M1 and M2 spacing
-violations, and swaps alone left hold at SS 7.7 ps short behind scan_in[65]
-in release 1.0. Only this stage can bring in SLVT cells.
+The routed top is repaired in three steps. Cell swaps come first and keep
+the routing. Setup misses take a faster threshold-voltage flavour, up to
+SLVT, and hold misses a slower one. A hold miss on cells that are already RVT
+takes the hold buffer HB2xp67 in place of a BUFx2, and a slew driver that is
+already SLVT a wider buffer, where the routed vias fit the new master's pins.
+A buffer ECO then repairs slew with a 15% margin and setup and hold with
+5 ps, and every net is routed again from its global-route guides. A buffer
+ECO that kept the other wires ended with 720 M1 and M2 spacing violations,
+and swaps alone left hold at SS 7.7 ps short behind scan_in[65] in release
+1.0. The full reroute moves single hold paths by more than the margin, so a
+second buffer pass times the rerouted database on its own extraction,
+repairs with a 10 ps hold margin and routes again only the nets of the cells
+that it changes (runs/eco_second_pass.rst). Only this stage can bring in
+SLVT cells.
 
 Scripts in the project cover what the signoff command does not measure:
 
