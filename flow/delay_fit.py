@@ -2,9 +2,10 @@
 # one flavour share outline and pin bars, but HB2xp67's output pin is shorter
 # and its obstructions reach further. BUFx3, BUFx4 and BUFx5 have BUFx2's input
 # pin and longer output bars, and a wider one fits where the row is free to its
-# right. A swap is listed only where the routed wiring that touches the cell is
-# made of M1 to M2 vias, each centred on a pin shape of its own net in the new
-# master, and each as far from the new master's other M1 shapes as from the old
+# right, with the site of padding that placement keeps beside every cell. A
+# swap is listed only where the routed wiring that touches the cell is made of
+# M1 to M2 vias, each centred on a pin shape of its own net in the new master,
+# and each as far from the new master's other M1 shapes as from the old
 # master's, or at least the M1 spacing. No other M1 wiring may enter the cell.
 #
 # usage: openroad -python delay_fit.py DB DELAY_LIST DRIVE_LIST
@@ -128,8 +129,16 @@ for other in block.getInsts():
             occupied.setdefault(bottom, set()).add((other_box.xMin(), other_box.xMax()))
 
 
+# the placement stages keep a site free on either side of every cell
+# (set_placement_padding -global -left 1 -right 1), and check_placement in the
+# ECO stage fails on a cell that a wider master brought against its neighbour
+PADDING_SITES = 1
+site_width = block.getRows()[0].getSite().getWidth()
+
+
 def row_free(inst, width):
-    """Whether the row is free for width to the right of an unmirrored cell."""
+    """Whether the row is free for width and the padding to the right of an
+    unmirrored cell."""
     if inst.getOrient() not in ("R0", "MX"):
         return False
     box = inst.getBBox()
@@ -138,7 +147,7 @@ def row_free(inst, width):
     if not segment or right > segment[0][3]:
         return False
     for left_edge, right_edge in occupied.get(box.yMin(), ()):
-        if left_edge < right and right_edge > box.xMax():
+        if left_edge < right + PADDING_SITES * site_width and right_edge > box.xMax():
             return False
     return True
 
