@@ -2,7 +2,7 @@
 # one flavour share outline and pin bars, but HB2xp67's output pin is shorter
 # and its obstructions reach further. BUFx3, BUFx4 and BUFx5 have BUFx2's input
 # pin and longer output bars, and a wider one fits where the row is free to its
-# right, with the site of padding that placement keeps beside every cell. A
+# right, with the padding that placement keeps between cells. A
 # swap is listed only where the routed wiring that touches the cell is made of
 # M1 to M2 vias, each centred on a pin shape of its own net in the new master,
 # and each as far from the new master's other M1 shapes as from the old
@@ -129,10 +129,12 @@ for other in block.getInsts():
             occupied.setdefault(bottom, set()).add((other_box.xMin(), other_box.xMax()))
 
 
-# the placement stages keep a site free on either side of every cell
+# the placement stages pad every cell by a site on either side
 # (set_placement_padding -global -left 1 -right 1), and check_placement in the
-# ECO stage fails on a cell that a wider master brought against its neighbour
-PADDING_SITES = 1
+# ECO stage fails where two padded cells overlap, so two sites stay free
+# between neighbours: a BUFx3 widened to BUFx4 one site from a tap cell
+# failed it (DPL-0011)
+PADDING_SITES = 2
 site_width = block.getRows()[0].getSite().getWidth()
 
 
