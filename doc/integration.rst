@@ -209,11 +209,13 @@ flops of one clock domain.
 
 scan_en is timed as data in shift mode, with a budget of 5,000 ps after a
 shift clock edge at the block's pin. On the layout of make signoff at
-4f47dad it misses the next edge by 3.126 ns at SS and 0.419 ns at TT, and
-meets it at FF (+1.003 ns), so it needs two shift cycles to settle. scan_en must fall at least two shift cycles
-(20 ns) ahead of the capture clocks, and after the last capture clock it must
-rise two shift cycles ahead of the first shift edge. The partition alone
-meets the budget with 1.50 ns to spare.
+9f59067 it reaches every scan flop ahead of the next shift edge with
+1.278 ns to spare at SS, 2.518 ns at TT and 3.180 ns at FF, so it settles
+within one shift cycle: scan_en may change up to 5,000 ps after a shift edge
+and is then stable at the next edge, ahead of the capture clocks or of the
+first shift after them. The partition alone meets the budget with 1.50 ns
+to spare. (On the layout of 4f47dad, before the top's flow constraints timed
+scan_en, it needed two shift cycles.)
 
 The scan flop (SDFHx1) has only an inverted output. The data therefore
 alternate in polarity along a chain, and a chain of odd length inverts. In
@@ -324,7 +326,7 @@ Open items
 ==========
 
 The partition is signed off and the top is not. Each item in the table stands
-open in signoff/pending, with the figures of the make signoff at 4f47dad.
+open in signoff/pending, with the figures of the make signoff at 9f59067.
 
 .. list-table::
    :header-rows: 1
@@ -333,26 +335,19 @@ open in signoff/pending, with the figures of the make signoff at 4f47dad.
    * - Item
      - What it means for the chip
    * - port-register skew
-     - 8 of the 257 core_clk port registers are clocked more than 56 ps
-       from the mean clock arrival of the block at SS, up to 71.1 ps after
-       it (the core reset's first register). TT and FF are within.
-   * - hold at the top
-     - One endpoint misses hold by 5.3 ps at SS (a descriptor input of port
-       0) and one by 2.0 ps at FF (a scan path in the control hand-off).
-   * - scan enable
-     - scan_en needs two shift cycles to settle (section Test), against one
-       that its 5,000 ps budget implies.
-   * - slew on scan outputs
-     - Seven pins on the scan outputs of partitions 2 and 3 reach up to
-       409 ps of slew at SS against 320 ps. Shift runs at 100 MHz, so the
-       timing of those paths is met.
+     - 31 of the 257 core_clk port registers are clocked more than 56 ps
+       from the mean clock arrival of the block at SS, up to 74.4 ps after
+       it (the core reset's first register). TT and FF are within. The
+       block's own timing is met with these arrivals; a chip that budgets
+       its port paths for 56 ps of skew loses up to 18.4 ps more on them at
+       SS.
    * - top clock tree
-     - The tree has 727.5 ps of insertion delay to the latest register at
-       SS, 164.0 ps of register skew and 4,834 hold buffers, against goals
+     - The tree has 723.2 ps of insertion delay to the latest register at
+       SS, 162.6 ps of register skew and 4,800 hold buffers, against goals
        of about 600 ps, 60 ps and 1,500. Setup is met with them at every
        corner, but they cost area and clock power.
    * - size
-     - The block has 131,744 placed cells against about 109,000. The excess
+     - The block has 131,829 placed cells against about 109,000. The excess
        comes from the partition size at the lowest allowed sublist count and
        from the hold buffers of the top.
    * - capacity and merges

@@ -133,14 +133,14 @@ flags and control.
 The top's synthesized logic lies 2% under its estimate. The block as placed
 does not meet the sum of the estimates, because of the partitions' size and
 of the cells that placement and clock building add. The table below counts
-the cells by name in the final netlists of the make signoff at 4f47dad
-(runs/make_signoff_4f47dad.rst). The top's hold buffers are the largest
+the cells by name in the final netlists of the make signoff at 9f59067
+(runs/make_signoff_9f59067.rst). The top's hold buffers are the largest
 difference after the partitions, and the table Top hold buffers gives the
-paths that they serve. Scan shift paths take 2,172 of them. A shift path
+paths that they serve. Scan shift paths take 2,165 of them. A shift path
 has no logic, so a chain neighbour clocked later than its predecessor by more
 than the flop's clock-to-output needs a buffer, and the top's register
-arrivals spread over 164.0 ps at SS. Paths between the two clocks take
-another 669, against an inter-clock hold uncertainty of up to 108 ps.
+arrivals spread over 162.6 ps at SS. Paths between the two clocks take
+another 686, against an inter-clock hold uncertainty of up to 108 ps.
 
 .. list-table:: Cells of each level (taps and fill aside)
    :header-rows: 1
@@ -153,26 +153,26 @@ another 669, against an inter-clock hold uncertainty of up to 108 ps.
    * - synthesized logic, flops and clock gates
      -
      - 24,172
-     - 15,979
+     - 16,102
    * - repair and port buffers
      -
      - 2,072
-     - 2,475
+     - 2,470
    * - clock tree and register-group gate copies
      -
      - 392
-     - 424
+     - 425
    * - hold buffers
      -
      - 372
-     - 4,834
+     - 4,800
    * - placed, each
      - 23,000 / 17,000
      - 27,008
-     - 23,712
+     - 23,797
    * - whole block (four partitions and the top)
      - about 109,000
-     - 131,744
+     - 131,829
      -
 
 .. list-table:: Top hold buffers by the path that they serve
@@ -182,21 +182,21 @@ another 669, against an inter-clock hold uncertainty of up to 108 ps.
    * - Path
      - Buffers
    * - scan shift, core_clk / axi_clk
-     - 1,924 / 248
+     - 1,918 / 247
    * - core_clk to core_clk
-     - 1,256
+     - 1,137
    * - core_clk to an SRAM
-     - 411
+     - 391
    * - axi_clk to core_clk
-     - 380
+     - 390
    * - axi_clk to axi_clk
-     - 291
+     - 300
    * - core_clk to axi_clk
-     - 289
+     - 296
    * - partition outputs to core_clk
-     - 34
+     - 109
    * - core_clk to partition inputs
-     - 1
+     - 12
 
 .. list-table:: Synthesis
    :header-rows: 1
@@ -943,17 +943,17 @@ traffic enables none of its three macros.
      - Power
      - Share of full load
    * - full load (all ports, minimum packets, random ranks)
-     - 28.82 mW
+     - 28.88 mW
      - 100%
    * - idle (clocks running, no traffic)
-     - 3.40 mW
-     - 11.8%
+     - 3.43 mW
+     - 11.9%
    * - one port at full rate, others idle
-     - 9.68 mW
-     - 33.6%
+     - 9.74 mW
+     - 33.7%
 
-The measured figures come from make power in the make signoff at 4f47dad
-(runs/make_signoff_4f47dad.rst). runs/power_ir.rst gives the power of each
+The measured figures come from make power in the make signoff at 9f59067
+(runs/make_signoff_9f59067.rst). runs/power_ir.rst gives the power of each
 part of the tree and the SRAM duty for release 1.0, whose figures differ by
 under 1%.
 
@@ -1160,7 +1160,12 @@ power found for it. It reads a copy of the partition's timing view in which
 the clock-to-output arcs are combinational, because OpenSTA does not carry
 annotated activity across a clock-to-output arc. With the view as written,
 the 1,024 top cells behind the partition outputs read no activity, and the
-top's cell power came out 3.6% below the power check at full load.
+top's cell power came out 3.6% below the power check at full load; with the
+copy the two agree within 0.1% at every workload (make signoff at 9f59067).
+The read data of the SRAM macros carry no annotated activity either, in the
+drop run as in the power check, so the loads behind them count too little
+power in both; by how much was not measured. Neither run checks that
+every annotated pin reads its activity back.
 
 Timing budgets
 ==============
@@ -1499,8 +1504,8 @@ top's workload run.
    * - setup and hold in every mode (section Timing budgets)
      - closed
      - partition: setup +13.0 ps (SS), hold +10.0 ps (FF), shift setup
-       +1.50 ns (SS). Top: setup +27.5 ps (SS), hold -5.3 ps (SS), +9.0 ps
-       (TT) and -2.0 ps (FF), shift setup -3.126 ns (SS, scan_en)
+       +1.50 ns (SS). Top: setup +36.0 ps (SS), hold +10.8 ps (SS),
+       +13.2 ps (TT) and +8.7 ps (FF), shift setup +1.278 ns (SS, scan_en)
    * - cycles between accepted operations at each port, full load
      - 3 (bench figure cycles_per_packet)
      - met (section Verification)
@@ -1509,7 +1514,7 @@ top's workload run.
      - met (section Verification)
    * - SLVT share of cells
      - at most 28%
-     - 0.005% (6 of 131,744 cells)
+     - 0.001% (1 of 131,829 cells)
    * - flops behind clock gates
      - at least 92%
      - met (section Power)
@@ -1529,19 +1534,21 @@ top's workload run.
      - 2.0% at the top, 0.4% in a partition
      - met (section Power grid and bumps)
 
-The results above come from the make signoff of commit 4f47dad
-(runs/make_signoff_4f47dad.rst), by the signoff command and the make targets
-that the README lists. The partition is signed off. The top misses hold by
-5.3 ps at SS and 2.0 ps at FF at one endpoint each, scan_en setup in shift,
-the slew limit on seven scan-output pins and port-register skew at SS, so the
-design is not signed off. The last release, 1.0 (commit 5a84482,
+The results above come from the make signoff of commit 9f59067
+(runs/make_signoff_9f59067.rst), by the signoff command and the make targets
+that the README lists. The partition is signed off. The top meets timing in
+every mode and corner and every electrical limit, but 31 of its 257 core_clk
+port registers are clocked more than 56 ps from the mean at SS (74.4 ps at
+worst), so the design is not signed off. The last release, 1.0 (commit 5a84482,
 runs/release_1_0.rst), missed hold at SS by 7.7 ps behind scan_in[65].
 
 The routed top is repaired in three steps. Cell swaps come first and keep
 the routing. Setup misses take a faster threshold-voltage flavour, up to
 SLVT, and hold misses a slower one. A hold miss on cells that are already RVT
 takes the hold buffer HB2xp67 in place of a BUFx2, and a slew driver that is
-already SLVT a wider buffer, where the routed vias fit the new master's pins.
+already SLVT a wider buffer, where the routed vias fit the new master's pins
+and two free sites stay between it and its neighbour, as placement's padding
+of a site on either side needs.
 A buffer ECO then repairs slew with a 15% margin and setup and hold with
 5 ps, and every net is routed again from its global-route guides. A buffer
 ECO that kept the other wires ended with 720 M1 and M2 spacing violations,

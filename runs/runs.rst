@@ -698,3 +698,38 @@ the named stage. A dash means the stage was not reached.
      - 0
      - not read
      - eco_second_pass.rst
+   * - make signoff in a clean clone; the top's ECO stopped on check_placement
+       (padding) after the swap stage widened a buffer against a tap cell
+     - a4cb817
+     - pifo_top
+     - ECO (stopped)
+     - +33.7 (swaps done)
+     - 0
+     - -3.6 (SS), -6.8 (FF)
+     - 0
+     - 0 (detailed route)
+     - not read
+     - make_signoff_9f59067.rst
+   * - make signoff, the top rebuilt from its ECO in the same folder, with
+       two free sites kept beside a widened buffer
+     - 9f59067
+     - pifo_partition
+     - GDS, sign-off (SIGNOFF PASS)
+     - +13.0 (sign-off)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 3,778 (final, own cells)
+     - make_signoff_9f59067.rst
+   * - same run
+     - 9f59067
+     - pifo_top
+     - GDS, sign-off (SIGNOFF FAIL: clocks, port-register skew at SS)
+     - +36.0 (sign-off, func); +1,278.0 (shift, scan_en)
+     - 0
+     - +10.8 (SS), +8.7 (FF)
+     - 0
+     - 0
+     - 3,842 (final, own cells)
+     - make_signoff_9f59067.rst

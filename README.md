@@ -11,7 +11,7 @@ The block has four partitions under one top and twelve SRAM macros.
 
 ![pifo_top as built](runs/pifo_top_final.png)
 
-*pifo_top as built by make signoff at 4f47dad (880.2 x 176.04 um): the control region at the west end,
+*pifo_top as built by make signoff at 9f59067 (880.2 x 176.04 um): the control region at the west end,
 then four slices, each with its flow-table macro and its partition against the
 north edge, under the M8 and M9 power meshes. runs/pifo_top_placed.png shows
 the cells after placement, runs/pifo_partition_final.png the partition.*
@@ -27,36 +27,28 @@ runs/pifo_top_clock_columns.png the column trees of runs/top_clock_columns.rst.*
 ## Status
 
 The design is **not signed off**. The partition is signed off (SIGNOFF
-PASS). The top reads SIGNOFF FAIL on slack and electrical and OPEN on clocks:
-hold misses by 5.3 ps at SS and 2.0 ps at FF at one endpoint each, scan_en
-misses its shift setup by 3.126 ns at SS (it is timed in shift since this
-layout, and needs two shift cycles to settle), seven pins on the scan outputs
-of partitions 2 and 3 reach 409 ps of slew against 320, and 8 of the 257 port
-registers are clocked more than 56 ps from the mean at SS (71.1 ps at worst).
-make flat-timing fails on the same misses, and make ir fails its own check of
-the top's cell power (3.6% apart, 3% allowed) with every drop within its
-limit. The top's clock tree also misses the goals set for it: 727.5 ps of
-insertion to the latest register against about 600, 164.0 ps of register
-skew at SS against 60, and 4,834 hold buffers against about 1,500.
+PASS). The top passes 28 of its checks and fails one, clocks: 31 of its 257
+core_clk port registers are clocked more than 56 ps from the mean at SS,
+74.4 ps at worst (core_rst_west_n), against none over at TT and FF. Hold,
+setup in every mode (scan_en included), slew, capacitance and fanout are
+met at every corner, and every own check passes: flat timing, scan shift,
+four-state reset, clock and design metrics, power, gated share and IR drop
+with its power cross-check. The top's clock tree also misses the goals set
+for it: 723.2 ps of insertion to the latest register against about 600,
+162.6 ps of register skew at SS against 60, and 4,800 hold buffers against
+about 1,500, and the block has 131,829 placed cells against about 109,000.
 
-The figures below come from `make signoff` on commit `4f47dad`, followed by
-`make hold-classes` on its build (runs/make_signoff_4f47dad.rst,
-runs/make_signoff_summary_4f47dad.txt). That commit lays out the RTL frozen at
-ae3c7d7, which mends three functional defects (a tag refresh lost to an AXI
-write, an ECC correction counted twice, a write ready one cycle late), with
-the north-port floorplan (runs/north_ports.rst) and shift constraints that
-time scan_en. Its build folder began empty an hour before, when the
-partition's stages were built in it from 9d2935d, whose partition inputs are
-the same, so this run is not a release. make views and make views-check
-were not run on it.
-
-Since 4f47dad, two flow changes are judged before routing only. The top's
-clock stage trims its port registers on a global route of the tree at SS and
-FF, which left none more than 45 ps from the mean at any corner at global
-route (runs/north_port_clock.rst). The top's flow constraints time scan_en
-against five functional cycles, which gave +1,286.7 ps of shift setup at
-placement against -2,890.1 ps, and +6.3 ps of func setup after the tree
-stage (runs/make_signoff_4f47dad.rst).
+The figures below come from `make signoff` on commit `9f59067`, followed by
+make hold-classes, the commands of make route-recheck, make views and make views-check on its
+build (runs/make_signoff_9f59067.rst, runs/make_signoff_summary_9f59067.txt).
+That commit lays out the RTL frozen at ae3c7d7 with M2 and M3 closed over the
+row-free strips (runs/strip_layers.rst), a second ECO pass on the rerouted
+database (runs/eco_second_pass.rst) and port registers trimmed on a global
+route of the clock tree (runs/north_port_clock.rst). Its build folder began
+empty for make signoff of a4cb817, whose top ECO stopped on a placement
+padding check; make signoff of 9f59067, which mends the swap stage, then
+rebuilt the top from its ECO in the same folder, since no earlier stage
+reads a changed file. So this run is not a release.
 
 | release | commit | pifo_partition | pifo_top | record |
 |---|---|---|---|---|
@@ -73,24 +65,24 @@ at `a4293c1`, whose outline of 880.20 x 176.04 um (154,950 um2) it keeps.
 | gate-level bench on the final netlists | every run | pass (24 of 24 items at the top, 4 of 4 in the partition) | signoff gatesim |
 | mutants caught, all / control | 85% / 70% | 93.3% / 95% at both levels (28 of 30, 19 of 20) | signoff mutants |
 | RTL line / branch coverage | 90% / 90% | 100% / 100% (partition), 100% / 99.75% (top), with written exclusions | signoff coverage |
-| placed cells, whole block (taps and fill aside) | about 109,000 | **131,744** (4 x 27,008 + 23,712), 4,834 of them hold buffers at the top; no cell drives no load | make design-metrics, make hold-classes |
+| placed cells, whole block (taps and fill aside) | about 109,000 | **131,829** (4 x 27,008 + 23,797), 4,800 of them hold buffers at the top; no cell drives no load | make design-metrics, make hold-classes |
 | partition cells after synthesis | nearest 23,000 (40 to 64 sublists) | 26,926 with 40 sublists, the lowest allowed (Sizing in the specification) | signoff size |
 | partition setup / hold, every mode | closed | setup +13.0 ps (SS), hold +10.0 ps (FF), shift setup +1.50 ns (SS) | signoff slack |
-| top setup / hold, every mode, SS, TT and FF | closed | setup +27.5 ps (SS, func); hold **-5.3 ps** at SS, +9.0 ps at TT, **-2.0 ps** at FF; shift setup **-3.126 ns** at SS (scan_en) | signoff slack |
-| flat timing, both levels, every mode, SS and FF | closed | setup +27.2 ps (SS, func), **-3,309.1 ps** (SS, shift), hold **-0.7 ps** (SS) and **-2.0 ps** (FF) | make flat-timing |
-| slew, capacitance, fanout | within Liberty and SDC limits, fanout at most 32 | partition: none over; top: **7 pins over** at SS (409.2 ps at worst, scan outputs of partitions 2 and 3) | signoff electrical |
-| clock slew at TT, port-register skew | 60 ps; 56 ps from the mean | partition within both; top: **8 of 257 port registers over** at SS (core_rst_west_n 71.1 ps after the mean), none at TT and FF | signoff clocks |
-| top clock tree (goals of the closure work) | about 600 ps insertion, 60 ps skew, about 1,500 hold buffers | **727.5 ps** latest, **164.0 ps** skew at SS (90.1 ps at FF), **4,834** hold buffers | make clock-metrics, make hold-classes |
+| top setup / hold, every mode, SS, TT and FF | closed | setup +36.0 ps (SS, func); hold +10.8 ps at SS, +13.2 ps at TT, +8.7 ps at FF; shift setup +1.278 ns at SS (scan_en) | signoff slack |
+| flat timing, both levels, every mode, SS and FF | closed | setup +12.6 ps (SS, func), +1,114.1 ps (SS, shift), hold +18.9 ps (SS) and +8.7 ps (FF) | make flat-timing |
+| slew, capacitance, fanout | within Liberty and SDC limits, fanout at most 32 | none over at either level (top: 303.8 ps of slew at worst, at SS) | signoff electrical |
+| clock slew at TT, port-register skew | 60 ps; 56 ps from the mean | partition within both; top: **31 of 257 port registers over** at SS (core_rst_west_n 74.4 ps after the mean), none at TT and FF | signoff clocks |
+| top clock tree (goals of the closure work) | about 600 ps insertion, 60 ps skew, about 1,500 hold buffers | **723.2 ps** latest, **162.6 ps** skew at SS (63.3 ps at FF), **4,800** hold buffers | make clock-metrics, make hold-classes |
 | partition utilization at placement start | 54% | 54.8% | flow floorplan |
 | flops behind clock gates | at least 92% | 98.6% of the block, 16,053 of 16,276 | make gated-share-final |
-| SLVT share of cells | at most 28% | 0.005% (6 of 131,744 cells, at the top) | make design-metrics |
-| idle / one-port standard-cell power against full load | 15% / 40% | 11.8% / 33.6% (3.40, 9.68 and 28.82 mW of standard cells) | make power |
+| SLVT share of cells | at most 28% | 0.001% (1 of 131,829 cells, at the top) | make design-metrics |
+| idle / one-port standard-cell power against full load | 15% / 40% | 11.9% / 33.7% (3.43, 9.74 and 28.88 mW of standard cells) | make power |
 | SRAM enables, idle / one port | none / that port's only | none at idle; with port 0 active, only its flow table and two sublist macros | make power |
-| static IR drop at 1.25 x full load, top / partition | 2.0% / 0.4% | 1.63% (VSS) and 1.56% (VDD) from the 70 bumps / 0.270% (VDD); make ir fails its own power cross-check (3.6% apart) | signoff ir, make ir |
+| static IR drop at 1.25 x full load, top / partition | 2.0% / 0.4% | 1.63% (VSS) and 1.56% (VDD) from the 70 bumps / 0.270% (VDD); the drop run's top cell power agrees with the power check within 0.1% | signoff ir, make ir |
 | scan chains shift, SRAMs held off in shift | every chain | 76 chains (80 to 327 flops), 16 per partition (197 to 201), no SRAM enable while shifting | make scan-shift |
 | no unknown control output after reset (four-state) | none | none in 2,423 cycles | make four-state |
-| DRC / LVS | no class beyond a stock block's | pass at both levels; router recheck of the partition: no marker kept (334 tile markers); top not rechecked | signoff drc, lvs; make route-recheck |
-| top timing model against flat timing, port 0 | within 5 ps | not run on 4f47dad (2.36 ps at worst on release 1.0) | make views-check |
+| DRC / LVS | no class beyond a stock block's | pass at both levels; router recheck: no marker kept (334 tile markers in the partition, 172 at the top) | signoff drc, lvs; make route-recheck |
+| top timing model against flat timing, port 0 | within 5 ps | 2.50 ps at worst (in_ready[0] clock to output, SS); every SDC view of both levels read back within 0.5 ps of the flow's port slacks (36 views) | make views-check |
 
 ## Open items
 
@@ -102,13 +94,9 @@ cause.
 | merges | sparse neighbouring sublists are never merged, against the requirements' Function section (doc/design_review.rst, open deviations) |
 | capacity_per_sublist | a port guarantees 8 descriptors per sublist (320 a port), not 16 |
 | partition_group_gating | 82.3% of a partition's flops sit behind a register-group gate, the rest behind the root gate only |
-| placed_cells | 131,744 placed cells against about 109,000, at the lowest allowed sublist count |
+| placed_cells | 131,829 placed cells against about 109,000, at the lowest allowed sublist count |
 | top_clock | the top's clock tree misses its insertion, skew and hold-buffer goals (Status above) |
-| pifo_top:clocks | 8 of the 257 port registers are clocked more than 56 ps from the mean at SS |
-| pifo_top:slack | hold misses by 5.3 ps (SS) and 2.0 ps (FF) at one endpoint each; scan_en misses shift setup by 3.126 ns at SS |
-| pifo_top:electrical | seven scan-output pins over the slew limit where the wires cross the cell-free strips on M2 |
-| flat_timing | make flat-timing fails on the same hold and scan_en misses |
-| ir | make ir's cross-check of the top's cell power is 3.6% apart (3% allowed); every drop is within its limit |
+| pifo_top:clocks | 31 of the 257 port registers are clocked more than 56 ps from the mean at SS (74.4 ps at worst) |
 | route_recheck | tool: the detailed router's own recheck reports markers from its tiling, and make route-recheck stands in (runs/route_recheck.rst) |
 | mutant_survivors | six mutants survive, none of which can change an output |
 
