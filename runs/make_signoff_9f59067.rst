@@ -75,8 +75,21 @@ open).
 The latest port register, core_rst_west_n, arrives at 705.1 ps as it did
 on 4f47dad; the mean moved from 634.0 to 630.7 ps, and 31 registers are now
 over against 8. The clock stage trims the port registers to 35 ps of the
-mean on a global route of the tree, at SS and FF; the routed layout does
-not keep those offsets. Why was not found in this session.
+mean on a global route of the tree, at SS and FF. On the 4f47dad placement
+that trim worked on 257 port registers (runs/north_port_clock.rst)::
+
+    push out: 18 delay buffers; 257 port registers from -34.6 to +36.9 ps
+
+In this build it worked on every core_clk register::
+
+    push out: 116 delay buffers; 3267 port registers from -35.0 to +62.2 ps
+
+Its port_registers procedure takes the endpoints of the paths from every
+input that is not a clock. Since the top's flow constraints time scan_en
+over five functional cycles, the scan-enable pin of every scan flop is such
+an endpoint, so the trim balanced the whole clock and left registers up to
+62.2 ps after the mean. That is the likely cause; the fix, leaving the test
+inputs out of that search, was not built in this session.
 
 Figures
 -------

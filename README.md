@@ -96,7 +96,7 @@ cause.
 | partition_group_gating | 82.3% of a partition's flops sit behind a register-group gate, the rest behind the root gate only |
 | placed_cells | 131,829 placed cells against about 109,000, at the lowest allowed sublist count |
 | top_clock | the top's clock tree misses its insertion, skew and hold-buffer goals (Status above) |
-| pifo_top:clocks | 31 of the 257 port registers are clocked more than 56 ps from the mean at SS (74.4 ps at worst) |
+| pifo_top:clocks | 31 of the 257 port registers are clocked more than 56 ps from the mean at SS (74.4 ps at worst); the clock stage's trim took every scan flop for a port register once scan_en was timed (runs/make_signoff_9f59067.rst) |
 | route_recheck | tool: the detailed router's own recheck reports markers from its tiling, and make route-recheck stands in (runs/route_recheck.rst) |
 | mutant_survivors | six mutants survive, none of which can change an output |
 
