@@ -1269,7 +1269,12 @@ and trims the port registers on those parasitics at SS and FF together. A
 branch whose port registers arrive more than 35 ps after the mean climbs
 toward its tap, and a port register more than 35 ps before the mean gets a
 delay buffer. The guides are cleared afterwards, and the route stage routes
-afresh (runs/north_port_clock.rst).
+afresh (runs/north_port_clock.rst). The stage finds the port registers as
+the endpoints of paths from the inputs that are not clocks; with scan_en
+timed in the top's flow constraints, that takes in every scan flop, and in
+the make signoff at 9f59067 the trim balanced all 3,267 core_clk registers
+and left 31 port registers over the window at SS
+(runs/make_signoff_9f59067.rst).
 
 The top's global-route repair keeps margins for what its last legalisation,
 the reroute and detailed routing cost. Hold is repaired with 20 ps of margin
