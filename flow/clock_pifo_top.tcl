@@ -331,16 +331,19 @@ proc pull_in_late {clock late early {only {}} {corners slow}} {
 # corner. Those below the given offset get a delay buffer beside them, on
 # their own branch of the leaf, one at a time while any stays early.
 # the registers on port paths: the endpoints of paths from the inputs and the
-# starting cells of paths to the outputs
+# starting cells of paths to the outputs. Clock sources and the test inputs
+# (TEST_INPUTS) are left out: the flow's constraints time scan_en, so the
+# scan-enable pin of every scan flop ends a path from it, but sign-off holds
+# it constant in its modes and counts no register as a port register by it.
 proc port_registers {} {
-  set clock_ports {}
+  set left_out $::env(TEST_INPUTS)
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
+      lappend left_out [get_full_name $source]
     }
   }
   set inputs [lmap port [all_inputs] {
-    if {[get_full_name $port] in $clock_ports} continue
+    if {[get_full_name $port] in $left_out} continue
     set port
   }]
   set pins {}

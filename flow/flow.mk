@@ -346,9 +346,15 @@ $(PARTITION_VIEWS) &: $(PARTITION_OUT)/views.hash
 	    $(OPENROAD) -log $(PARTITION_OUT)/views_$$corner.log $(FLOW_DIR)/abstract.tcl > /dev/null || exit 1; \
 	done
 
+# The test inputs: constant in every sign-off mode but scan_en in shift, so no
+# register is a port register by them, whatever the flow's constraints do with
+# them. The stages that find port registers from the paths of the inputs leave
+# these out.
+TEST_INPUTS := test_mode scan_en
+
 # stages after placement
 define backend_rules
-$(1)_BACKEND_ENV = $$($(1)_ENV) SDC=$(FLOW_OUT)/$(1)/flow.sdc \
+$(1)_BACKEND_ENV = $$($(1)_ENV) SDC=$(FLOW_OUT)/$(1)/flow.sdc TEST_INPUTS="$(TEST_INPUTS)" \
   SLOW_LIBERTY="$(SS_LIBERTY) $($(1)_MACRO_LIBS)" FAST_LIBERTY="$(FF_LIBERTY) $($(1)_FAST_MACRO_LIBS)" \
   ROUTING_ADJUSTMENT="$($(1)_ROUTING_ADJUSTMENT)" STRIP_LAYERS="$($(1)_STRIP_LAYERS)" STRIP_MASTER=$($(1)_STRIP_MASTER) \
   LEGALISE_ARGS="$($(1)_LEGALISE_ARGS)" GR_SLEW_MARGIN=0 PORT_HOLD_MARGIN=0 GR_HOLD_MARGIN=$(HOLD_MARGIN) $($(1)_GR_REPAIR)
@@ -361,7 +367,7 @@ $(1)_CORNER_FILES = $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_
   $($(1)_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS)
 
 $(FLOW_OUT)/$(1)/cts.hash: FORCE $(FLOW_OUT)/$(1)/placed.odb | $(FF_LIBERTY)
-	$$(call checksum,$(FLOW_OUT)/$(1)/placed.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/clock_$(1).tcl $($(1)_CLOCK_FILES) $$($(1)_CORNER_FILES),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CLOCK_DELAY_BUFFER) $(TRUNK_BUFFER) $($(1)_CLOCK_SETTINGS) $(MACRO_CLOCK_GATE) $(HOLD_MARGIN) $(SETUP_REPAIR_TNS) $($(1)_AXI_CLOCK_OFFSET))
+	$$(call checksum,$(FLOW_OUT)/$(1)/placed.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/clock_$(1).tcl $($(1)_CLOCK_FILES) $$($(1)_CORNER_FILES),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CLOCK_DELAY_BUFFER) $(TRUNK_BUFFER) $($(1)_CLOCK_SETTINGS) $(MACRO_CLOCK_GATE) $(HOLD_MARGIN) $(SETUP_REPAIR_TNS) $($(1)_AXI_CLOCK_OFFSET) $(TEST_INPUTS))
 
 $(FLOW_OUT)/$(1)/cts.odb: $(FLOW_OUT)/$(1)/cts.hash
 	@echo "$(1): clock tree"
@@ -370,7 +376,7 @@ $(FLOW_OUT)/$(1)/cts.odb: $(FLOW_OUT)/$(1)/cts.hash
 	@grep -E '^(summary|clock|macro clock)' $(FLOW_OUT)/$(1)/cts.log
 
 $(FLOW_OUT)/$(1)/global_route.hash: FORCE $(FLOW_OUT)/$(1)/cts.odb
-	$$(call checksum,$(FLOW_OUT)/$(1)/cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/strip_layers.tcl $$($(1)_CORNER_FILES),$($(1)_ROUTING_ADJUSTMENT) $($(1)_STRIP_LAYERS) $($(1)_LEGALISE_ARGS) $(HOLD_MARGIN) $(SETUP_REPAIR_TNS) $($(1)_GR_REPAIR))
+	$$(call checksum,$(FLOW_OUT)/$(1)/cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/strip_layers.tcl $$($(1)_CORNER_FILES),$($(1)_ROUTING_ADJUSTMENT) $($(1)_STRIP_LAYERS) $($(1)_LEGALISE_ARGS) $(HOLD_MARGIN) $(SETUP_REPAIR_TNS) $($(1)_GR_REPAIR) $(TEST_INPUTS))
 
 $(FLOW_OUT)/$(1)/global_route.odb: $(FLOW_OUT)/$(1)/global_route.hash
 	@echo "$(1): global route"

@@ -46,14 +46,16 @@ proc hold_uncertainty {clock} {
 }
 
 # the register clock pins whose worst hold path, within the given slack, starts
-# at an input port
+# at an input port other than the test inputs (TEST_INPUTS), which sign-off
+# holds constant in its modes
 proc input_port_registers {slack} {
   set registers [dict create]
   foreach path [find_timing_paths -path_delay min -slack_max $slack -group_path_count 1000000 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set start [get_full_name [get_property $path startpoint]]
     set clock_pin [get_property $path endpoint_clock_pin]
-    if {[string first / $start] >= 0 || $clock_pin eq "" || $clock_pin eq "NULL"} {
+    if {[string first / $start] >= 0 || $start in $::env(TEST_INPUTS)
+        || $clock_pin eq "" || $clock_pin eq "NULL"} {
       continue
     }
     dict set registers [get_full_name $clock_pin] [get_full_name [get_property $path endpoint_clock]]
