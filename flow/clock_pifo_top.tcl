@@ -17,19 +17,19 @@ proc location_of {inst} {
   return [lmap value [$inst getLocation] {expr {double($value) / $units}}]
 }
 
-# Once the tree is routed, the nets that changed are routed again first. The
-# route estimate leaves edited nets marked stale, and the next insert_buffer
-# then stops with EST-0104, so a placement estimate clears them beforehand.
+# Clock wires are estimated with the resistance and capacitance per micron
+# that fit the routed top's extracted clock: 0.85 and 0.6 times the mean of
+# the M5 and M6 layer values. On the routed top of 9f59067, the registers'
+# offsets from the mean came out 5.7 ps rms (16.6 ps at most) off the
+# extracted ones at SS with these, 21.8 ps with the layer values of M5 and M6,
+# and 38.9 ps on a global route, whose clock wires had twice their extracted
+# capacitance. The taps, balanced on such estimates, left the west end of that
+# top about 50 ps late and the east end about 50 ps early.
+set_wire_rc -clock -resistance 0.0132 -capacitance 0.1043
+
 proc clock_parasitics {} {
   read_sdc $::env(SDC)
-  if {[info exists ::clock_routes] && $::clock_routes} {
-    global_route -end_incremental
-    global_route -start_incremental
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
+  estimate_parasitics -placement
 }
 
 # the mean arrival at a pin, from its latest arrival (slow corner) less the late
@@ -415,6 +415,24 @@ proc push_out_early {clock early {corners slow}} {
   set names [dict keys $offsets]
   puts [format "push out: %d delay buffers; %d port registers from %+.1f to %+.1f ps" $count \
     [llength $names] [tcl::mathfunc::min {*}[earliest $offsets $names]] [tcl::mathfunc::max {*}[latest $offsets $names]]]
+  report_port_outliers $offsets $early
+}
+
+# the port registers left beyond the window, with their offsets by corner and
+# the clock cells above them
+proc report_port_outliers {offsets window} {
+  dict for {name values} $offsets {
+    if {[tcl::mathfunc::max {*}$values] <= $window && [tcl::mathfunc::min {*}$values] >= -$window} {
+      continue
+    }
+    set chain {}
+    set cell [driver_of $::register_pin($name)]
+    while {[llength $cell] == 1 && [llength $chain] < 12} {
+      lappend chain "[get_full_name $cell]:[master_of $cell]"
+      set cell [driver_of [lindex [input_pin $cell] 0]]
+    }
+    puts "port register $name [lmap value $values {format %+.1f $value}] ps; clock from [join $chain { < }]"
+  }
 }
 
 source $::env(FLOW_DIR)/clone_gates.tcl
@@ -475,30 +493,12 @@ if {$::env(TOP_CLOCK) in {tree columns}} {
     puts [format "%s registers at %.1f ps after %d delay buffers" [$inst getName] $arrival $count]
   }
 
-  # Port registers must stay within 56 ps of the mean at every corner. On
-  # placement parasitics their offsets here came out up to 30 ps off those at
-  # global route, because the router lays the tree on M4 and M5 and the trunk
-  # slows most toward the east end. A global route here agrees with the later
-  # one within 3 ps, so the port registers are trimmed on its parasitics, to
-  # 35 ps at both corners.
+  # port registers within 35 ps of the mean at both corners, against the 56 ps
+  # that sign-off allows
   detailed_placement
-  foreach {layers adjustment} $::env(ROUTING_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layers $adjustment
-  }
-  pin_access
-  global_route -congestion_iterations 50
-  global_route -start_incremental
-  set ::clock_routes 1
   pull_in_late core_clk 35.0 35.0 [port_registers] {slow fast}
   push_out_early core_clk 35.0 {slow fast}
-  global_route -end_incremental
-  set ::clock_routes 0
   clock_parasitics
-
-  # the route stage routes afresh
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
 }
 
 # the axi_clk registers sit ahead of the core_clk ones by the offset that
