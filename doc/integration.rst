@@ -209,13 +209,12 @@ flops of one clock domain.
 
 scan_en is timed as data in shift mode, with a budget of 5,000 ps after a
 shift clock edge at the block's pin. On the layout of make signoff at
-9f59067 it reaches every scan flop ahead of the next shift edge with
-1.278 ns to spare at SS, 2.518 ns at TT and 3.180 ns at FF, so it settles
+701608f it reaches every scan flop ahead of the next shift edge with
+1.286 ns to spare at SS, 2.525 ns at TT and 3.180 ns at FF, so it settles
 within one shift cycle: scan_en may change up to 5,000 ps after a shift edge
 and is then stable at the next edge, ahead of the capture clocks or of the
 first shift after them. The partition alone meets the budget with 1.50 ns
-to spare. (On the layout of 4f47dad, before the top's flow constraints timed
-scan_en, it needed two shift cycles.)
+to spare.
 
 The scan flop (SDFHx1) has only an inverted output. The data therefore
 alternate in polarity along a chain, and a chain of odd length inverts. In
@@ -325,8 +324,10 @@ Figures that rest on models without characterised data are estimates.
 Open items
 ==========
 
-The partition is signed off and the top is not. Each item in the table stands
-open in signoff/pending, with the figures of the make signoff at 9f59067.
+The partition is signed off. The top passed every sign-off check item in the
+make signoff at 701608f, but is not signed off until a sign-off run reads
+SIGNOFF PASS (Status in the README). Each item in the table stands open in
+signoff/pending, with the figures of that run.
 
 .. list-table::
    :header-rows: 1
@@ -334,20 +335,13 @@ open in signoff/pending, with the figures of the make signoff at 9f59067.
 
    * - Item
      - What it means for the chip
-   * - port-register skew
-     - 31 of the 257 core_clk port registers are clocked more than 56 ps
-       from the mean clock arrival of the block at SS, up to 74.4 ps after
-       it (the core reset's first register). TT and FF are within. The
-       block's own timing is met with these arrivals; a chip that budgets
-       its port paths for 56 ps of skew loses up to 18.4 ps more on them at
-       SS.
    * - top clock tree
-     - The tree has 723.2 ps of insertion delay to the latest register at
-       SS, 162.6 ps of register skew and 4,800 hold buffers, against goals
+     - The tree has 663.1 ps of insertion delay to the latest register at
+       SS, 108.5 ps of register skew (96.3 ps at FF) and 4,835 hold buffers, against goals
        of about 600 ps, 60 ps and 1,500. Setup is met with them at every
        corner, but they cost area and clock power.
    * - size
-     - The block has 131,829 placed cells against about 109,000. The excess
+     - The block has 131,736 placed cells against about 109,000. The excess
        comes from the partition size at the lowest allowed sublist count and
        from the hold buffers of the top.
    * - capacity and merges

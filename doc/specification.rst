@@ -133,14 +133,14 @@ flags and control.
 The top's synthesized logic lies 2% under its estimate. The block as placed
 does not meet the sum of the estimates, because of the partitions' size and
 of the cells that placement and clock building add. The table below counts
-the cells by name in the final netlists of the make signoff at 9f59067
-(runs/make_signoff_9f59067.rst). The top's hold buffers are the largest
+the cells by name in the final netlists of the make signoff at 701608f
+(runs/make_signoff_701608f.rst). The top's hold buffers are the largest
 difference after the partitions, and the table Top hold buffers gives the
-paths that they serve. Scan shift paths take 2,165 of them. A shift path
+paths that they serve. Scan shift paths take 2,139 of them. A shift path
 has no logic, so a chain neighbour clocked later than its predecessor by more
 than the flop's clock-to-output needs a buffer, and the top's register
-arrivals spread over 162.6 ps at SS. Paths between the two clocks take
-another 686, against an inter-clock hold uncertainty of up to 108 ps.
+arrivals spread over 108.5 ps at SS. Paths between the two clocks take
+another 632, against an inter-clock hold uncertainty of up to 108 ps.
 
 .. list-table:: Cells of each level (taps and fill aside)
    :header-rows: 1
@@ -154,25 +154,21 @@ another 686, against an inter-clock hold uncertainty of up to 108 ps.
      -
      - 24,172
      - 16,102
-   * - repair and port buffers
+   * - repair, port and clock-tree buffers and register-group gate copies
      -
-     - 2,072
-     - 2,470
-   * - clock tree and register-group gate copies
-     -
-     - 392
-     - 425
+     - 2,464
+     - 2,767
    * - hold buffers
      -
      - 372
-     - 4,800
+     - 4,835
    * - placed, each
      - 23,000 / 17,000
      - 27,008
-     - 23,797
+     - 23,704
    * - whole block (four partitions and the top)
      - about 109,000
-     - 131,829
+     - 131,736
      -
 
 .. list-table:: Top hold buffers by the path that they serve
@@ -182,21 +178,21 @@ another 686, against an inter-clock hold uncertainty of up to 108 ps.
    * - Path
      - Buffers
    * - scan shift, core_clk / axi_clk
-     - 1,918 / 247
+     - 1,896 / 243
    * - core_clk to core_clk
-     - 1,137
+     - 1,272
    * - core_clk to an SRAM
-     - 391
+     - 367
    * - axi_clk to core_clk
-     - 390
+     - 350
    * - axi_clk to axi_clk
-     - 300
+     - 257
    * - core_clk to axi_clk
-     - 296
+     - 282
    * - partition outputs to core_clk
-     - 109
+     - 155
    * - core_clk to partition inputs
-     - 12
+     - 13
 
 .. list-table:: Synthesis
    :header-rows: 1
@@ -943,17 +939,17 @@ traffic enables none of its three macros.
      - Power
      - Share of full load
    * - full load (all ports, minimum packets, random ranks)
-     - 28.88 mW
+     - 28.82 mW
      - 100%
    * - idle (clocks running, no traffic)
-     - 3.43 mW
-     - 11.9%
+     - 3.39 mW
+     - 11.7%
    * - one port at full rate, others idle
-     - 9.74 mW
-     - 33.7%
+     - 9.67 mW
+     - 33.6%
 
-The measured figures come from make power in the make signoff at 9f59067
-(runs/make_signoff_9f59067.rst). runs/power_ir.rst gives the power of each
+The measured figures come from make power in the make signoff at 701608f
+(runs/make_signoff_701608f.rst). runs/power_ir.rst gives the power of each
 part of the tree and the SRAM duty for release 1.0, whose figures differ by
 under 1%.
 
@@ -1226,6 +1222,16 @@ registers' mean at SS lies within 15 ps of the latest region or partition,
 and each partition's root gate input until the partition's registers meet
 the top's mean.
 
+The clock stage estimates every clock wire at 0.0132 kohm and 0.1043 fF a
+micrometre, 0.85 and 0.6 times the mean of the M5 and M6 layer values. These
+figures fit the extracted clock of a routed top: the registers' offsets from
+the mean came out 5.7 ps rms off the extracted ones at SS and 5.0 ps at FF.
+With the layer values of M5 and M6 they were 21.8 ps off, and on a global
+route 38.9 ps, because the route estimate gives the trunk's wires about twice
+their extracted capacitance. Taps balanced on a global route left the west
+end of the routed top about 50 ps late and the east end about 50 ps early
+(runs/top_clock_estimate.rst).
+
 A spine and balanced tree can be built in the trunk's place (make with
 TOP_CLOCK=tree). BUFx24 stages run from the pin to the die's centre and from
 there to one tap per region, at the centre of the region's sinks, over the
@@ -1263,25 +1269,24 @@ climb starts at the gate's driver. axi_clk is then delayed at its pin until its 
 core_clk registers as section Clocks, resets and modes states.
 
 Sign-off holds port registers within 5% of the period of the mean at every
-corner. On placement parasitics their offsets came out up to 30 ps off those
-of global route, so with the trunk the stage then routes the tree globally
-and trims the port registers on those parasitics at SS and FF together. A
-branch whose port registers arrive more than 35 ps after the mean climbs
-toward its tap, and a port register more than 35 ps before the mean gets a
-delay buffer. The guides are cleared afterwards, and the route stage routes
-afresh (runs/north_port_clock.rst). The stage finds the port registers as
-the endpoints of paths from the inputs that are not clocks; with scan_en
-timed in the top's flow constraints, that takes in every scan flop, and in
-the make signoff at 9f59067 the trim balanced all 3,267 core_clk registers
-and left 31 port registers over the window at SS
-(runs/make_signoff_9f59067.rst).
+corner. The stage trims them on its estimate at SS and FF together. A branch
+whose port registers arrive more than 35 ps after the mean climbs toward its
+tap, and a port register more than 35 ps before the mean gets a delay buffer.
+The stage finds the port registers as the endpoints of paths from the inputs
+and the starting registers of paths to the outputs. It leaves out the clock
+inputs and the test inputs (test_mode and scan_en). Sign-off holds the test
+inputs constant in its modes, so no register is a port register by them,
+while the flow's constraints time scan_en over five cycles, and the
+scan-enable pin of every scan flop would otherwise end such a path. In the
+make signoff at 701608f the trim found 257 port registers and left them from
+-31.8 to +33.6 ps of the mean on the estimate, after four delay buffers.
 
 The top's global-route repair keeps margins for what its last legalisation,
 the reroute and detailed routing cost. Hold is repaired with 20 ps of margin
 (12 ps in the partition), because the regions' delay chains, balanced at SS,
 part by up to 87 ps at FF, and a path from slice 0 into the control region
 that was repaired at 12 ps missed by 5.3 ps at FF in sign-off. Registers whose
-worst hold path starts at an input port are repaired against a hold
+worst hold path starts at an input port other than a test input are repaired against a hold
 uncertainty 32 ps above the specified one on top of that margin, since such
 paths went from at least +12.0 ps at repair to -7.7 ps on a final extraction,
 and with the trunk a scan input repaired 25 ps above it reached -12.8 ps in
@@ -1509,8 +1514,8 @@ top's workload run.
    * - setup and hold in every mode (section Timing budgets)
      - closed
      - partition: setup +13.0 ps (SS), hold +10.0 ps (FF), shift setup
-       +1.50 ns (SS). Top: setup +36.0 ps (SS), hold +10.8 ps (SS),
-       +13.2 ps (TT) and +8.7 ps (FF), shift setup +1.278 ns (SS, scan_en)
+       +1.50 ns (SS). Top: setup +35.2 ps (SS), hold +8.5 ps (SS),
+       +19.8 ps (TT) and +10.8 ps (FF), shift setup +1.286 ns (SS, scan_en)
    * - cycles between accepted operations at each port, full load
      - 3 (bench figure cycles_per_packet)
      - met (section Verification)
@@ -1519,7 +1524,7 @@ top's workload run.
      - met (section Verification)
    * - SLVT share of cells
      - at most 28%
-     - 0.001% (1 of 131,829 cells)
+     - 0% (none of 131,736 cells)
    * - flops behind clock gates
      - at least 92%
      - met (section Power)
@@ -1539,12 +1544,13 @@ top's workload run.
      - 2.0% at the top, 0.4% in a partition
      - met (section Power grid and bumps)
 
-The results above come from the make signoff of commit 9f59067
-(runs/make_signoff_9f59067.rst), by the signoff command and the make targets
-that the README lists. The partition is signed off. The top meets timing in
-every mode and corner and every electrical limit, but 31 of its 257 core_clk
-port registers are clocked more than 56 ps from the mean at SS (74.4 ps at
-worst), so the design is not signed off. The last release, 1.0 (commit 5a84482,
+The results above come from the make signoff of commit 701608f
+(runs/make_signoff_701608f.rst), by the signoff command and the make targets
+that the README lists. The partition is signed off. The top passed every
+check item, port-register skew included (43.4 ps at worst, at SS), but its
+verdict was SIGNOFF FAIL because the pending row of its clocks check still
+stood when that run began. The row is removed, and no sign-off run of the
+top has been made since, so the design is not signed off. The last release, 1.0 (commit 5a84482,
 runs/release_1_0.rst), missed hold at SS by 7.7 ps behind scan_in[65].
 
 The routed top is repaired in three steps. Cell swaps come first and keep

@@ -733,3 +733,39 @@ the named stage. A dash means the stage was not reached.
      - 0
      - 3,842 (final, own cells)
      - make_signoff_9f59067.rst
+   * - make signoff in a clean clone, port registers found without the test
+       inputs; stopped during the top's global route
+     - 8395dc0
+     - pifo_top
+     - global route (stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - not read
+     - top_clock_estimate.rst
+   * - make signoff in a clean clone, clock wires estimated at their
+       extracted R and C in the top's clock stage
+     - 701608f
+     - pifo_partition
+     - GDS, sign-off (SIGNOFF PASS)
+     - +13.0 (sign-off)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 3,778 (final, own cells)
+     - make_signoff_701608f.rst
+   * - same run
+     - 701608f
+     - pifo_top
+     - GDS, sign-off (SIGNOFF FAIL: only the stale pending row
+       pifo_top:clocks; every item passed)
+     - +35.2 (sign-off, func); +1,285.8 (shift, scan_en)
+     - 0
+     - +8.5 (SS), +10.8 (FF)
+     - 0
+     - 0
+     - 3,833 (final, own cells)
+     - make_signoff_701608f.rst

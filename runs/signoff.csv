@@ -24,15 +24,15 @@ pifo_top,bench_one_port_end_ns,13528.5
 pifo_top,bench_one_port_start_ns,3448.5
 pifo_top,bench_sustained_end_ns,14917.3
 pifo_top,bench_sustained_start_ns,4837.3
-pifo_top,cell_area_um2,3421.93
+pifo_top,cell_area_um2,3412.73
 pifo_top,core_area_um2,150406
 pifo_top,die_area_um2,154950
 pifo_top,excepted_endpoints,304
 pifo_top,exceptions,9
-pifo_top,hold_slack_ns,0.008731
+pifo_top,hold_slack_ns,0.008487
 pifo_top,period_ns,1.1199
-pifo_top,power_mw,37.9657
-pifo_top,setup_slack_ns,0.035999
+pifo_top,power_mw,37.9091
+pifo_top,setup_slack_ns,0.035231
 pifo_top,synth_cells,16719
 pifo_top,timed_endpoints,26502
-pifo_top,wire_length_um,280734
+pifo_top,wire_length_um,279344

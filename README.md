@@ -11,7 +11,7 @@ The block has four partitions under one top and twelve SRAM macros.
 
 ![pifo_top as built](runs/pifo_top_final.png)
 
-*pifo_top as built by make signoff at 9f59067 (880.2 x 176.04 um): the control region at the west end,
+*pifo_top as built by make signoff at 701608f (880.2 x 176.04 um): the control region at the west end,
 then four slices, each with its flow-table macro and its partition against the
 north edge, under the M8 and M9 power meshes. runs/pifo_top_placed.png shows
 the cells after placement, runs/pifo_partition_final.png the partition.*
@@ -27,28 +27,31 @@ runs/pifo_top_clock_columns.png the column trees of runs/top_clock_columns.rst.*
 ## Status
 
 The design is **not signed off**. The partition is signed off (SIGNOFF
-PASS). The top passes 28 of its checks and fails one, clocks: 31 of its 257
-core_clk port registers are clocked more than 56 ps from the mean at SS,
-74.4 ps at worst (core_rst_west_n), against none over at TT and FF. Hold,
-setup in every mode (scan_en included), slew, capacitance and fanout are
-met at every corner, and every own check passes: flat timing, scan shift,
-four-state reset, clock and design metrics, power, gated share and IR drop
-with its power cross-check. The top's clock tree also misses the goals set
-for it: 723.2 ps of insertion to the latest register against about 600,
-162.6 ps of register skew at SS against 60, and 4,800 hold buffers against
-about 1,500, and the block has 131,829 placed cells against about 109,000.
+PASS). In the make signoff at 701608f the top passed every item of its 28
+checks that the command judged, port-register skew included (0 of 257 port
+registers over 56 ps, 43.4 ps at worst at SS), and every own check passed:
+flat timing, scan shift, four-state reset, clock and design metrics, power,
+gated share and IR drop with its power cross-check. Its verdict was
+nevertheless SIGNOFF FAIL, because the pending row of its clocks check
+(pifo_top:clocks) still stood when its sign-off began, and sign-off fails
+a row under which nothing fails. The row was removed during that run
+(d5f8835); the top's sign-off has not been run since, so no run has yet
+read SIGNOFF PASS at the top. The top's clock tree still misses the goals
+set for it: 663.1 ps of insertion to the latest register against about
+600, 108.5 ps of register skew at SS (96.3 ps at FF) against 60, and 4,835
+hold buffers against about 1,500, and the block has 131,736 placed cells
+against about 109,000.
 
-The figures below come from `make signoff` on commit `9f59067`, followed by
-make hold-classes, the commands of make route-recheck, make views and make views-check on its
-build (runs/make_signoff_9f59067.rst, runs/make_signoff_summary_9f59067.txt).
-That commit lays out the RTL frozen at ae3c7d7 with M2 and M3 closed over the
-row-free strips (runs/strip_layers.rst), a second ECO pass on the rerouted
-database (runs/eco_second_pass.rst) and port registers trimmed on a global
-route of the clock tree (runs/north_port_clock.rst). Its build folder began
-empty for make signoff of a4cb817, whose top ECO stopped on a placement
-padding check; make signoff of 9f59067, which mends the swap stage, then
-rebuilt the top from its ECO in the same folder, since no earlier stage
-reads a changed file. So this run is not a release.
+The figures below come from `make signoff` on commit `701608f` in a clone
+whose build folder began empty, run end to end, followed by make
+hold-classes and the commands of make route-recheck on its build
+(runs/make_signoff_701608f.rst, runs/make_signoff_summary_701608f.txt).
+That commit lays out the RTL frozen at ae3c7d7 with port registers found
+without the test inputs and a clock stage that estimates clock wires at
+their extracted resistance and capacitance (runs/top_clock_estimate.rst).
+The only later change to a file that make signoff reads is signoff/pending
+(d5f8835). make views and make views-check were not run on this build; the
+view figures in the table are of 9f59067.
 
 | release | commit | pifo_partition | pifo_top | record |
 |---|---|---|---|---|
@@ -65,24 +68,24 @@ at `a4293c1`, whose outline of 880.20 x 176.04 um (154,950 um2) it keeps.
 | gate-level bench on the final netlists | every run | pass (24 of 24 items at the top, 4 of 4 in the partition) | signoff gatesim |
 | mutants caught, all / control | 85% / 70% | 93.3% / 95% at both levels (28 of 30, 19 of 20) | signoff mutants |
 | RTL line / branch coverage | 90% / 90% | 100% / 100% (partition), 100% / 99.75% (top), with written exclusions | signoff coverage |
-| placed cells, whole block (taps and fill aside) | about 109,000 | **131,829** (4 x 27,008 + 23,797), 4,800 of them hold buffers at the top; no cell drives no load | make design-metrics, make hold-classes |
+| placed cells, whole block (taps and fill aside) | about 109,000 | **131,736** (4 x 27,008 + 23,704), 4,835 of them hold buffers at the top; no cell drives no load | make design-metrics, make hold-classes |
 | partition cells after synthesis | nearest 23,000 (40 to 64 sublists) | 26,926 with 40 sublists, the lowest allowed (Sizing in the specification) | signoff size |
 | partition setup / hold, every mode | closed | setup +13.0 ps (SS), hold +10.0 ps (FF), shift setup +1.50 ns (SS) | signoff slack |
-| top setup / hold, every mode, SS, TT and FF | closed | setup +36.0 ps (SS, func); hold +10.8 ps at SS, +13.2 ps at TT, +8.7 ps at FF; shift setup +1.278 ns at SS (scan_en) | signoff slack |
-| flat timing, both levels, every mode, SS and FF | closed | setup +12.6 ps (SS, func), +1,114.1 ps (SS, shift), hold +18.9 ps (SS) and +8.7 ps (FF) | make flat-timing |
-| slew, capacitance, fanout | within Liberty and SDC limits, fanout at most 32 | none over at either level (top: 303.8 ps of slew at worst, at SS) | signoff electrical |
-| clock slew at TT, port-register skew | 60 ps; 56 ps from the mean | partition within both; top: **31 of 257 port registers over** at SS (core_rst_west_n 74.4 ps after the mean), none at TT and FF | signoff clocks |
-| top clock tree (goals of the closure work) | about 600 ps insertion, 60 ps skew, about 1,500 hold buffers | **723.2 ps** latest, **162.6 ps** skew at SS (63.3 ps at FF), **4,800** hold buffers | make clock-metrics, make hold-classes |
+| top setup / hold, every mode, SS, TT and FF | closed | setup +35.2 ps (SS, func); hold +8.5 ps at SS, +19.8 ps at TT, +10.8 ps at FF; shift setup +1.286 ns at SS (scan_en) | signoff slack |
+| flat timing, both levels, every mode, SS and FF | closed | setup +35.2 ps (SS, func), +1,132.4 ps (SS, shift), hold +5.0 ps (SS) and +10.1 ps (FF) | make flat-timing |
+| slew, capacitance, fanout | within Liberty and SDC limits, fanout at most 32 | none over at either level (top: 295.9 ps of slew at worst, at SS) | signoff electrical |
+| clock slew at TT, port-register skew | 60 ps; 56 ps from the mean | partition within both; top: 0 of 257 port registers over, 43.4 ps at worst (SS), 35.2 ps (TT), 40.6 ps (FF) | signoff clocks |
+| top clock tree (goals of the closure work) | about 600 ps insertion, 60 ps skew, about 1,500 hold buffers | **663.1 ps** latest, **108.5 ps** skew at SS (**96.3 ps** at FF), **4,835** hold buffers | make clock-metrics, make hold-classes |
 | partition utilization at placement start | 54% | 54.8% | flow floorplan |
 | flops behind clock gates | at least 92% | 98.6% of the block, 16,053 of 16,276 | make gated-share-final |
-| SLVT share of cells | at most 28% | 0.001% (1 of 131,829 cells, at the top) | make design-metrics |
-| idle / one-port standard-cell power against full load | 15% / 40% | 11.9% / 33.7% (3.43, 9.74 and 28.88 mW of standard cells) | make power |
+| SLVT share of cells | at most 28% | 0% (none of 131,736 cells) | make design-metrics |
+| idle / one-port standard-cell power against full load | 15% / 40% | 11.7% / 33.6% (3.39, 9.67 and 28.82 mW of standard cells) | make power |
 | SRAM enables, idle / one port | none / that port's only | none at idle; with port 0 active, only its flow table and two sublist macros | make power |
 | static IR drop at 1.25 x full load, top / partition | 2.0% / 0.4% | 1.63% (VSS) and 1.56% (VDD) from the 70 bumps / 0.270% (VDD); the drop run's top cell power agrees with the power check within 0.1% | signoff ir, make ir |
 | scan chains shift, SRAMs held off in shift | every chain | 76 chains (80 to 327 flops), 16 per partition (197 to 201), no SRAM enable while shifting | make scan-shift |
 | no unknown control output after reset (four-state) | none | none in 2,423 cycles | make four-state |
-| DRC / LVS | no class beyond a stock block's | pass at both levels; router recheck: no marker kept (334 tile markers in the partition, 172 at the top) | signoff drc, lvs; make route-recheck |
-| top timing model against flat timing, port 0 | within 5 ps | 2.50 ps at worst (in_ready[0] clock to output, SS); every SDC view of both levels read back within 0.5 ps of the flow's port slacks (36 views) | make views-check |
+| DRC / LVS | no class beyond a stock block's | pass at both levels; router recheck: no marker kept (334 tile markers in the partition, 225 at the top) | signoff drc, lvs; make route-recheck |
+| top timing model against flat timing, port 0 | within 5 ps | 2.50 ps at worst (in_ready[0] clock to output, SS); every SDC view of both levels read back within 0.5 ps of the flow's port slacks (36 views) | make views-check, on the build of 9f59067 |
 
 ## Open items
 
@@ -94,9 +97,8 @@ cause.
 | merges | sparse neighbouring sublists are never merged, against the requirements' Function section (doc/design_review.rst, open deviations) |
 | capacity_per_sublist | a port guarantees 8 descriptors per sublist (320 a port), not 16 |
 | partition_group_gating | 82.3% of a partition's flops sit behind a register-group gate, the rest behind the root gate only |
-| placed_cells | 131,829 placed cells against about 109,000, at the lowest allowed sublist count |
+| placed_cells | 131,736 placed cells against about 109,000, at the lowest allowed sublist count |
 | top_clock | the top's clock tree misses its insertion, skew and hold-buffer goals (Status above) |
-| pifo_top:clocks | 31 of the 257 port registers are clocked more than 56 ps from the mean at SS (74.4 ps at worst); the clock stage's trim took every scan flop for a port register once scan_en was timed (runs/make_signoff_9f59067.rst) |
 | route_recheck | tool: the detailed router's own recheck reports markers from its tiling, and make route-recheck stands in (runs/route_recheck.rst) |
 | mutant_survivors | six mutants survive, none of which can change an output |
 
