@@ -8,20 +8,24 @@ SIGNOFF_OUT := build/signoff
 
 include tb/tb.mk
 include tb/unit/unit.mk
+include tb/counters/counters.mk
 include flow/flow.mk
 include flow/views.mk
+include checks/increment_proof.mk
 include checks/four_state.mk
 include checks/scan_shift.mk
 include checks/timing.mk
 include checks/power.mk
 include checks/power_record.mk
 
-.PHONY: help ci ci-function ci-mutants ci-placement ci-early lock gated-share gated-share-final signoff route-recheck
+.PHONY: help ci ci-checks ci-counters ci-function ci-mutants ci-placement ci-early lock gated-share gated-share-final signoff route-recheck
 
 help:
-	@echo "make ci           checks run on every landing (about 20 minutes)"
+	@echo "make ci           checks run on every landing (about 30 minutes)"
 	@echo "make sim          every bench run on the RTL"
 	@echo "make unit         partition unit bench"
+	@echo "make counters     traffic counters past bit 24 at the top's ports (25 minutes)"
+	@echo "make increment-proof   proof that the counters' incrementer adds one"
 	@echo "make place-partition place-top   flow through placement"
 	@echo "make gds-partition gds-top       flow to GDS"
 	@echo "make views views-check       hand-off views in build/views, and the top's model against flat timing"
@@ -31,10 +35,17 @@ help:
 lock:
 	$(SIGNOFF) lock
 
-# the three groups run side by side: 5 + 4 + 6 threads
+# the counter bench (one thread, about 25 minutes) runs beside the three groups
+# (5 + 4 + 6 threads) and the early sign-off after them
 ci:
+	$(MAKE) -j2 --output-sync=target ci-counters ci-checks
+
+ci-checks:
 	$(MAKE) -j3 --output-sync=target ci-mutants ci-function ci-placement
 	$(MAKE) ci-early
+
+ci-counters: increment-proof
+	$(MAKE) COUNTERS_BUILD_JOBS=2 counters
 
 ci-function: unit
 	$(SIGNOFF) run signoff/pifo_partition.toml --only lock,design,bench,coverage -j 4 --out $(SIGNOFF_OUT)/ci_partition_function

@@ -123,9 +123,11 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, read where it lies.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing: sign-off of design, bench, coverage and mutants, the partition unit bench, the partition flow through global placement with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` on both levels |
+| `make ci` | the checks of every landing: sign-off of design, bench, coverage and mutants, the partition unit bench, the counter bench and the incrementer proof, the partition flow through global placement with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` on both levels |
 | `make sim` | every bench run on the RTL (Verilator) |
 | `make unit` | the partition unit bench with its directed scenarios |
+| `make counters` | the counter bench: 2^24 + 4,096 descriptors and dequeue requests at every port of pifo_top, then INSERTED, DEQUEUED, OCCUPANCY and the ECC counters read over AXI (about 50 million cycles, 25 minutes on one core) |
+| `make increment-proof` | a SAT proof with Yosys that the counters' incrementer (wide_increment) gives value + 1 modulo 2^32 for every value |
 | `make place-partition place-top` | synthesis to placement of each level, with reports and pictures in build/flow/ |
 | `make gds-partition gds-top` | each level through clock tree, routing, an ECO round on the routed database, timed on its own extraction (in the partition, buffers and resizing for slew, setup and hold; at the top, swaps that keep the routing: VT flavours, HB2xp67 for BUFx2 on hold misses, wider buffers for slew, then the partition's buffer ECO, after which every net is routed again, runs/top_buffer_eco.rst; `TOP_ECO=swaps` stops after the swaps, as release 1.0 did), fill, extraction and GDS; the partition's views for the top; the top's bump list, checked against its straps and the sign-off feed points; with `TOP_CLOCK=tree` the top's clock is a spine and balanced tree in place of the trunk (runs/top_clock_spine.rst), and with `TOP_CLOCK=columns` the same with column trees of the flow's own below the taps (runs/top_clock_columns.rst) |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, and the checks below (hours) |
@@ -147,7 +149,7 @@ The test command is `make ci`.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | top-level bench and reference model, partition unit bench, simulation models of the fakeram macros and the clock-gate cell |
+| tb/ | top-level bench and reference model, partition unit bench, counter bench, simulation models of the fakeram macros and the clock-gate cell |
 | flow/ | Yosys and OpenROAD stages, OpenDB scripts, constraints by mode |
 | checks/ | the project's own checks beside `signoff` |
 | signoff/ | sign-off configuration per level with the specification's limits |
