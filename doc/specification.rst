@@ -1496,6 +1496,11 @@ error injected over AXI; there the proof stands alone.
      - 100% / 100% (partition), 100% / 99.75% (top)
    * - mutants caught, all / control
      - 93.3% / 95% (partition), 93.3% / 95% (28 of 30, 19 of 20) (top)
+   * - counter testbench (make counters)
+     - pass: INSERTED and DEQUEUED 0x01001000 at every port after 50,348,688
+       cycles (runs/counter_carry.rst)
+   * - incrementer proof (make increment-proof)
+     - proved for every 32-bit value
 
 Sign-off
 ========

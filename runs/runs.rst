@@ -769,3 +769,14 @@ the named stage. A dash means the stage was not reached.
      - 0
      - 3,833 (final, own cells)
      - make_signoff_701608f.rst
+   * - make counters and make increment-proof on the RTL, then with a fault that leaves the incrementer's bits 24 to 31 undriven
+     - 3cdbf1f
+     - pifo_top (RTL)
+     - BENCH PASS in 50,348,688 cycles, proof SUCCESS; with the fault BENCH FAIL (INSERTED and DEQUEUED 0x00001000) and a counterexample
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - counter_carry.rst

@@ -49,9 +49,12 @@ hold-classes and the commands of make route-recheck on its build
 That commit lays out the RTL frozen at ae3c7d7 with port registers found
 without the test inputs and a clock stage that estimates clock wires at
 their extracted resistance and capacitance (runs/top_clock_estimate.rst).
-The only later change to a file that make signoff reads is signoff/pending
-(d5f8835). make views and make views-check were not run on this build; the
-view figures in the table are of 9f59067.
+Later commits remove a row of signoff/pending (d5f8835) and add the counter
+checks (3cdbf1f: new files and make targets); none changes the RTL, the
+constraints, the flow scripts or the sign-off configuration. make views and
+make views-check were not run on this build; the view figures in the table
+are of 9f59067. The counter row comes from make counters and make
+increment-proof at 3cdbf1f (runs/counter_carry.rst).
 
 | release | commit | pifo_partition | pifo_top | record |
 |---|---|---|---|---|
@@ -67,6 +70,7 @@ at `a4293c1`, whose outline of 880.20 x 176.04 um (154,950 um2) it keeps.
 | bench runs passing on RTL | 12 of 12 | 12 of 12 (15 tests, three of them chained after another run) | signoff bench |
 | gate-level bench on the final netlists | every run | pass (24 of 24 items at the top, 4 of 4 in the partition) | signoff gatesim |
 | mutants caught, all / control | 85% / 70% | 93.3% / 95% at both levels (28 of 30, 19 of 20) | signoff mutants |
+| counters past bit 23, at the top's ports | count to 2^32 and wrap (Ovenbird-PIFO Interface, Port registers) | INSERTED and DEQUEUED read 0x01001000 at every port after 2^24 + 4,096 transfers each way; the incrementer proved equal to value + 1 for every 32-bit value (runs/counter_carry.rst) | make counters, make increment-proof |
 | RTL line / branch coverage | 90% / 90% | 100% / 100% (partition), 100% / 99.75% (top), with written exclusions | signoff coverage |
 | placed cells, whole block (taps and fill aside) | about 109,000 | **131,736** (4 x 27,008 + 23,704), 4,835 of them hold buffers at the top; no cell drives no load | make design-metrics, make hold-classes |
 | partition cells after synthesis | nearest 23,000 (40 to 64 sublists) | 26,926 with 40 sublists, the lowest allowed (Sizing in the specification) | signoff size |
