@@ -18,13 +18,13 @@ include checks/timing.mk
 include checks/power.mk
 include checks/power_record.mk
 
-.PHONY: help ci ci-checks ci-counters ci-function ci-mutants ci-placement ci-early lock gated-share gated-share-final signoff route-recheck
+.PHONY: help ci ci-function ci-mutants ci-placement ci-early lock gated-share gated-share-final signoff route-recheck
 
 help:
-	@echo "make ci           checks run on every landing (about 30 minutes)"
+	@echo "make ci           checks run on every landing (about 12 minutes)"
 	@echo "make sim          every bench run on the RTL"
 	@echo "make unit         partition unit bench"
-	@echo "make counters     traffic counters past bit 24 at the top's ports (25 minutes)"
+	@echo "make counters     traffic counters past bit 23 at the top's ports (25 minutes, in make signoff)"
 	@echo "make increment-proof   proof that the counters' incrementer adds one"
 	@echo "make place-partition place-top   flow through placement"
 	@echo "make gds-partition gds-top       flow to GDS"
@@ -35,17 +35,10 @@ help:
 lock:
 	$(SIGNOFF) lock
 
-# the counter bench (one thread, about 25 minutes) runs beside the three groups
-# (5 + 4 + 6 threads) and the early sign-off after them
-ci:
-	$(MAKE) -j2 --output-sync=target ci-counters ci-checks
-
-ci-checks:
+# three groups side by side (5 + 4 + 6 threads), then the early sign-off
+ci: increment-proof
 	$(MAKE) -j3 --output-sync=target ci-mutants ci-function ci-placement
 	$(MAKE) ci-early
-
-ci-counters: increment-proof
-	$(MAKE) COUNTERS_BUILD_JOBS=2 counters
 
 ci-function: unit
 	$(SIGNOFF) run signoff/pifo_partition.toml --only lock,design,bench,coverage -j 4 --out $(SIGNOFF_OUT)/ci_partition_function
@@ -70,7 +63,8 @@ gated-share-final:
 	  $(FLOW_OUT)/pifo_partition/final.odb
 
 # every level from its sources to GDS, the sign-off command on each level and
-# the checks that it does not make. The partition's sign-off runs beside the
+# the checks that it does not make. The counter bench (one thread, about 25
+# minutes) runs beside the partition's flow, the partition's sign-off beside the
 # top's flow, and the top's beside the own checks but ir, which follows it:
 # the top's sign-off peaks at 22 GB and ir at 26 GB, together more than the
 # machine's 47 GB (runs/signoff_memory.rst). Every step runs even after a
@@ -79,7 +73,7 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_BESIDE_THREADS ?= 6
 OWN_CHECKS_BESIDE := scan-shift four-state flat-timing clock-metrics design-metrics power gated-share-final
 OWN_CHECKS_AFTER := ir
-OWN_CHECKS := $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
+OWN_CHECKS := counters $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 
 # the router's own check of each finished database, and the kit's deck on
 # windows around its markers. A report, outside make signoff.
@@ -114,6 +108,7 @@ signoff:
 	  echo "$$1: $$result" >> $$out/own_checks.result; }; \
 	own_checks() { for check in "$$@"; do step $$check own_check $$check; done; }; \
 	flow() { $(MAKE) $$1 > $$out/$$2 2>&1; }; \
+	step counters own_check counters & \
 	if step flow-partition flow gds-partition flow_partition.log; then partition=PASS; else partition=FAIL; fi; \
 	step signoff-pifo_partition level_signoff pifo_partition $(SIGNOFF_BESIDE_THREADS) & \
 	if step flow-top flow gds-top flow_top.log; then top=PASS; else top=FAIL; fi; \
