@@ -1465,18 +1465,24 @@ read data of a double-error read only to differ from the true word in at most
 two bits.
 
 The runs accept a few thousand descriptors a port, so none of them carries a
-32-bit counter past its low bits. Two checks outside sign-off reach the upper
-bits. The counter testbench (counters_tb, make counters) drives pifo_top at
-its ports alone. Every port takes 2^24 + 4,096 descriptors of one flow and as
-many dequeue requests, one of each per slot, in about 50 million core_clk
-cycles. Each pointer must come back three cycles after its request, in the
-order of acceptance. At the end, INSERTED and DEQUEUED of every port must read
-0x01001000 over AXI, and OCCUPANCY and both ECC counters 0. The proof (make
-increment-proof) shows with Yosys's SAT solver that wide_increment, the
-incrementer of all four counters of a port, gives value + 1 modulo 2^32 for
-every value. No simulation reaches the wrap at 2^32 (about 12.9 billion
-cycles), nor an ECC counter past its low bits, since each count needs an
-error injected over AXI; there the proof stands alone.
+32-bit counter past its low bits. Two checks outside the signoff command reach
+the upper bits. The counter testbench (counters_tb, make counters) drives
+pifo_top at its ports alone. Every port takes 2^24 + 4,096 descriptors of one
+flow and as many dequeue requests, one of each per slot, in about 50 million
+core_clk cycles. Each pointer must come back three cycles after its request,
+in the order of acceptance. At the end, INSERTED and DEQUEUED of every port
+must read 0x01001000 over AXI, and OCCUPANCY and both ECC counters 0. The
+proof (make increment-proof) shows with Yosys's SAT solver that
+wide_increment, the incrementer of all four counters of a port, gives
+value + 1 modulo 2^32 for every value. No simulation reaches the wrap at 2^32 (about
+12.9 billion cycles), nor an ECC counter past its low bits, since each count
+needs an error injected over AXI; there the proof stands alone.
+
+make ci runs the proof with the sign-off checks of design, bench, coverage
+and mutants, the unit testbench, the partition's flow through global
+placement and the early sign-off, in about 12 minutes. The counter testbench
+takes about 25 minutes on one core, so make signoff runs it beside the
+partition's flow instead.
 
 .. list-table:: Results on the RTL
    :header-rows: 1

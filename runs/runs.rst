@@ -780,3 +780,14 @@ the named stage. A dash means the stage was not reached.
      - \-
      - \-
      - counter_carry.rst
+   * - .ci/run (make ci) on a clean clone with an empty HOME, the counter bench moved to make signoff; make ci on a copy with the incrementer fault
+     - a17457b
+     - both
+     - rc 0 in 741 s (1,630 s at 3cdbf1f); with the fault make ci stops at the incrementer proof in 0.1 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ci_time.rst

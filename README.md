@@ -49,9 +49,10 @@ hold-classes and the commands of make route-recheck on its build
 That commit lays out the RTL frozen at ae3c7d7 with port registers found
 without the test inputs and a clock stage that estimates clock wires at
 their extracted resistance and capacitance (runs/top_clock_estimate.rst).
-Later commits remove a row of signoff/pending (d5f8835) and add the counter
-checks (3cdbf1f: new files and make targets); none changes the RTL, the
-constraints, the flow scripts or the sign-off configuration. make views and
+Later commits remove a row of signoff/pending (d5f8835), add the counter
+checks (3cdbf1f: new files and make targets) and move the counter bench from
+make ci to make signoff (a17457b); none changes the RTL, the constraints, the
+flow scripts or the sign-off configuration. make views and
 make views-check were not run on this build; the view figures in the table
 are of 9f59067. The counter row comes from make counters and make
 increment-proof at 3cdbf1f (runs/counter_carry.rst).
@@ -127,14 +128,14 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, read where it lies.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing: sign-off of design, bench, coverage and mutants, the partition unit bench, the counter bench and the incrementer proof, the partition flow through global placement with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` on both levels |
+| `make ci` | the checks of every landing, about 12 minutes: the incrementer proof, sign-off of design, bench, coverage and mutants, the partition unit bench, the partition flow through global placement with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` on both levels |
 | `make sim` | every bench run on the RTL (Verilator) |
 | `make unit` | the partition unit bench with its directed scenarios |
-| `make counters` | the counter bench: 2^24 + 4,096 descriptors and dequeue requests at every port of pifo_top, then INSERTED, DEQUEUED, OCCUPANCY and the ECC counters read over AXI (about 50 million cycles, 25 minutes on one core) |
+| `make counters` | the counter bench: 2^24 + 4,096 descriptors and dequeue requests at every port of pifo_top, then INSERTED, DEQUEUED, OCCUPANCY and the ECC counters read over AXI (about 50 million cycles, 25 minutes on one core); make signoff runs it, make ci does not |
 | `make increment-proof` | a SAT proof with Yosys that the counters' incrementer (wide_increment) gives value + 1 modulo 2^32 for every value |
 | `make place-partition place-top` | synthesis to placement of each level, with reports and pictures in build/flow/ |
 | `make gds-partition gds-top` | each level through clock tree, routing, an ECO round on the routed database, timed on its own extraction (in the partition, buffers and resizing for slew, setup and hold; at the top, swaps that keep the routing: VT flavours, HB2xp67 for BUFx2 on hold misses, wider buffers for slew, then the partition's buffer ECO, after which every net is routed again, runs/top_buffer_eco.rst; `TOP_ECO=swaps` stops after the swaps, as release 1.0 did), fill, extraction and GDS; the partition's views for the top; the top's bump list, checked against its straps and the sign-off feed points; with `TOP_CLOCK=tree` the top's clock is a spine and balanced tree in place of the trunk (runs/top_clock_spine.rst), and with `TOP_CLOCK=columns` the same with column trees of the flow's own below the taps (runs/top_clock_columns.rst) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, and the checks below (hours) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, the counter bench beside the partition's flow, and the checks below (hours) |
 | `make scan-shift four-state` | scan shift simulation of every chain in the final netlists; four-state Icarus simulation of the RTL through reset |
 | `make flat-timing clock-metrics design-metrics` | flat timing of both levels' final netlists with each instance's parasitics; insertion delay and skew; utilization, cell classes, SLVT share and cells that drive no load |
 | `make power ir` | standard-cell power at idle, one port and full load with duty-scaled macro power and SRAM enables; static IR drop per workload at both levels |
