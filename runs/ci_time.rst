@@ -52,3 +52,23 @@ its first step::
 
 The counter bench catches the same fault (runs/counter_carry.rst), but it now
 runs only in make signoff and by hand.
+
+The counter bench in make signoff
+---------------------------------
+
+make signoff of a17457b began at 18:27 UTC in a clean clone whose build
+folder was empty, with FLOW_THREADS=10, SIGNOFF_BESIDE_THREADS=4 and
+SIGNOFF_THREADS=10. Its first step, the counter bench, ran beside the
+partition's flow and passed (build/signoff/counters.log, own_checks.result
+and memory.txt)::
+
+    port 3 INSERTED        1001000
+    port 3 DEQUEUED        1001000
+    50348688 core_clk cycles
+    BENCH PASS
+    - Verilator: cpu 1707.313 s on 1 threads; allocated 8 MB
+    counters: PASS
+    memory counters peak_gb 1.19 at_s 26 machine_used_gb 12.83 samples 873
+
+It took about 1,770 s with its build, and the partition's flow went on
+beside it.
