@@ -324,10 +324,10 @@ Figures that rest on models without characterised data are estimates.
 Open items
 ==========
 
-The partition is signed off. The top passed every sign-off check item in the
-make signoff at 701608f, but is not signed off until a sign-off run reads
-SIGNOFF PASS (Status in the README). Each item in the table stands open in
-signoff/pending, with the figures of that run.
+The partition and the top read SIGNOFF PASS in the make signoff at
+a17457b, which did not compare the lock (Status in the README). Each item in
+the table stands open in signoff/pending, with the figures of the make
+signoff at 701608f, which a17457b repeated.
 
 .. list-table::
    :header-rows: 1

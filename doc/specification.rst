@@ -1571,12 +1571,13 @@ top's workload run.
 
 The results above come from the make signoff of commit 701608f
 (runs/make_signoff_701608f.rst), by the signoff command and the make targets
-that the README lists. The partition is signed off. The top passed every
-check item, port-register skew included (43.4 ps at worst, at SS), but its
-verdict was SIGNOFF FAIL because the pending row of its clocks check still
-stood when that run began. The row is removed, and no sign-off run of the
-top has been made since, so the design is not signed off. The last release, 1.0 (commit 5a84482,
-runs/release_1_0.rst), missed hold at SS by 7.7 ps behind scan_in[65].
+that the README lists, and make signoff at a17457b repeated them
+(runs/make_signoff_a17457b.rst). At 701608f the top's verdict was SIGNOFF
+FAIL only because the pending row of its clocks check still stood when that
+run began. With the row removed, a17457b read SIGNOFF PASS at both levels
+and every own check passed, in a run that did not compare the lock. The last
+release, 1.0 (commit 5a84482, runs/release_1_0.rst), missed hold at SS by
+7.7 ps behind scan_in[65].
 
 The routed top is repaired in three steps. Cell swaps come first and keep
 the routing. Setup misses take a faster threshold-voltage flavour, up to

@@ -791,3 +791,14 @@ the named stage. A dash means the stage was not reached.
      - \-
      - \-
      - ci_time.rst
+   * - make signoff from a clean clone, the counter bench beside the partition's flow, pifo_top:clocks no longer pending
+     - a17457b
+     - pifo_top
+     - GDS, SIGNOFF PASS at both levels, every own check and the counter bench pass
+     - +35.2 (sign-off, func); +1,285.8 (shift, scan_en)
+     - 0
+     - +8.5 (SS), +10.8 (FF)
+     - 0
+     - 0
+     - 3,833 (final, own cells)
+     - make_signoff_a17457b.rst

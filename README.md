@@ -26,21 +26,20 @@ runs/pifo_top_clock_columns.png the column trees of runs/top_clock_columns.rst.*
 
 ## Status
 
-The design is **not signed off**. The partition is signed off (SIGNOFF
-PASS). In the make signoff at 701608f the top passed every item of its 28
-checks that the command judged, port-register skew included (0 of 257 port
-registers over 56 ps, 43.4 ps at worst at SS), and every own check passed:
-flat timing, scan shift, four-state reset, clock and design metrics, power,
-gated share and IR drop with its power cross-check. Its verdict was
-nevertheless SIGNOFF FAIL, because the pending row of its clocks check
-(pifo_top:clocks) still stood when its sign-off began, and sign-off fails
-a row under which nothing fails. The row was removed during that run
-(d5f8835); the top's sign-off has not been run since, so no run has yet
-read SIGNOFF PASS at the top. The top's clock tree still misses the goals
-set for it: 663.1 ps of insertion to the latest register against about
-600, 108.5 ps of register skew at SS (96.3 ps at FF) against 60, and 4,835
-hold buffers against about 1,500, and the block has 131,736 placed cells
-against about 109,000.
+make signoff at a17457b, from a clean clone whose build folder began empty,
+gave SIGNOFF PASS at both levels, and every own check passed: flat timing,
+scan shift, four-state reset, clock and design metrics, power, gated share,
+IR drop with its power cross-check, and the counter bench
+(runs/make_signoff_a17457b.rst). The clone lay where the command finds no
+lock, so the lock item of that run was not applicable. `signoff run --only
+lock` on the same signoff/ folder passed at both levels, but no whole
+sign-off run of this build has compared the lock, and no release has been
+made from it (make views and make views-check were not run). The rows of the
+project's own scripts in signoff/pending still stand. The top's clock tree
+still misses the goals set for it: 663.1 ps of insertion to the latest
+register against about 600, 108.5 ps of register skew at SS (96.3 ps at FF)
+against 60, and 4,835 hold buffers against about 1,500, and the block has
+131,736 placed cells against about 109,000.
 
 The figures below come from `make signoff` on commit `701608f` in a clone
 whose build folder began empty, run end to end, followed by make
@@ -55,7 +54,9 @@ make ci to make signoff (a17457b); none changes the RTL, the constraints, the
 flow scripts or the sign-off configuration. make views and
 make views-check were not run on this build; the view figures in the table
 are of 9f59067. The counter row comes from make counters and make
-increment-proof at 3cdbf1f (runs/counter_carry.rst).
+increment-proof at 3cdbf1f (runs/counter_carry.rst). make signoff at a17457b
+repeated every figure that the sign-off logs print, and its verdicts are
+those of the status above.
 
 | release | commit | pifo_partition | pifo_top | record |
 |---|---|---|---|---|
